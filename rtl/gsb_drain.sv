@@ -26,7 +26,7 @@ module gsb_drain
 
   localparam int WIDTH = SLICES * 64;
 
-  // every read has a place to land: the output register and the buffer
+  // every read in flight has a slot of the output queue
   localparam int SLOTS = DRAIN_CREDITS + 1;
 
   // read issue
@@ -103,78 +103,71 @@ module gsb_drain
     end
   end
 
-  // buffer and output register
+  // output queue
+  // The words wait in a ring of slots and leave through a multiplexer, so drain_ready
+  // reaches only the pointers and never the data registers spread along the band.
   logic                     arrive;
   logic                     arrive_last;
+  logic [SLOTS-1:0]         write_slot;
+  logic [SLOTS-1:0]         read_slot;
+  logic [2:0]               queued;
+  logic [2:0]               queued_next;
   logic                     out_valid;
-  logic                     out_last;
+  logic [WIDTH-1:0]         slot_data [SLOTS];
+  logic [SLOTS-1:0]         slot_last;
   logic [WIDTH-1:0]         out_data;
-  logic [WIDTH-1:0]         buffer_data [DRAIN_CREDITS];
-  logic [DRAIN_CREDITS-1:0] buffer_last;
-  logic [1:0]               buffer_write;
-  logic [1:0]               buffer_read;
-  logic [2:0]               buffer_count;
-  logic                     out_load;
-  logic                     from_buffer;
-  logic                     buffer_push;
-  logic                     buffer_pop;
-  logic                     out_clk;
+  logic                     out_last;
 
   assign arrive = slice_dvalid[0];
   assign arrive_last = last_line[DRAIN_LAT];
-  assign out_load = ~out_valid | drain_ready;
-  assign from_buffer = buffer_count != 3'd0;
-  assign buffer_pop = out_load & from_buffer;
-  assign buffer_push = arrive & ~(out_load & ~from_buffer);
+  assign queued_next = queued + 3'(arrive) - 3'(accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_slot <= SLOTS'(1);
+      read_slot <= SLOTS'(1);
+      queued <= 3'd0;
       out_valid <= 1'b0;
-      out_last <= 1'b0;
-      buffer_write <= 2'd0;
-      buffer_read <= 2'd0;
-      buffer_count <= 3'd0;
     end else begin
-      if (out_load) begin
-        out_valid <= from_buffer | arrive;
-        out_last <= from_buffer ? buffer_last[buffer_read] : (arrive & arrive_last);
+      if (arrive) begin
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
       end
-      buffer_write <= buffer_write + 2'(buffer_push);
-      buffer_read <= buffer_read + 2'(buffer_pop);
-      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
+      if (accept) begin
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      end
+      queued <= queued_next;
+      out_valid <= queued_next != 3'd0;
     end
   end
 
-  gsb_clock_gate u_gate_out (
-    .clk    (clk),
-    .enable (out_load & (from_buffer | arrive)),
-    .scan_en(scan_en),
-    .gclk   (out_clk)
-  );
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : queue_slot
+    logic             slot_clk;
+    logic [WIDTH-1:0] slot_q;
+    logic             slot_last_q;
 
-  always_ff @(posedge out_clk) begin
-    out_data <= from_buffer ? buffer_data[buffer_read] : slice_data;
-  end
-
-  for (genvar entry = 0; entry < DRAIN_CREDITS; entry++) begin : buffer_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] entry_q;
-    logic             entry_last;
-
-    gsb_clock_gate u_gate_entry (
+    gsb_clock_gate u_gate_slot (
       .clk    (clk),
-      .enable (buffer_push & (buffer_write == 2'(entry))),
+      .enable (arrive & write_slot[slot]),
       .scan_en(scan_en),
-      .gclk   (entry_clk)
+      .gclk   (slot_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= slice_data;
-      entry_last <= arrive_last;
+    always_ff @(posedge slot_clk) begin
+      slot_q <= slice_data;
+      slot_last_q <= arrive_last;
     end
 
-    assign buffer_data[entry] = entry_q;
-    assign buffer_last[entry] = entry_last;
+    assign slot_data[slot] = slot_q;
+    assign slot_last[slot] = slot_last_q;
+  end
+
+  always_comb begin
+    out_data = '0;
+    out_last = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      out_data = out_data | (slot_data[slot] & {WIDTH{read_slot[slot]}});
+      out_last = out_last | (slot_last[slot] & read_slot[slot]);
+    end
   end
 
   assign drain_valid = out_valid;
@@ -186,10 +179,14 @@ module gsb_drain
   // checks
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
     in_use <= 3'(SLOTS));
-  buffer_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    buffer_count <= 3'(DRAIN_CREDITS));
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
-    !buffer_push || (buffer_count != 3'(DRAIN_CREDITS)) || buffer_pop);
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    queued <= 3'(SLOTS));
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !arrive || (queued != 3'(SLOTS)));
+  queue_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    out_valid == (queued != 3'd0));
+  slots_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot(write_slot) && $onehot(read_slot));
   slices_agree: assert property (@(posedge clk) disable iff (!rst_n)
     (slice_dvalid == '0) || (slice_dvalid == '1));
   tag_with_data: assert property (@(posedge clk) disable iff (!rst_n)

@@ -89,3 +89,18 @@ export SCAN_MAX_LENGTH = 350
 
 # timing repair, from the tree on
 export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+# the project's trunk runs from the clock pin to the slices and the band's branches,
+# and the step times and repairs after it from the functional SDC
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER = M6
+
+# final report
+# Sign-off judges the static drop from the bumps. The flow's own analysis would stop
+# on M8 and M9, which the platform gives no resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

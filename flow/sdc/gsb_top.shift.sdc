@@ -63,17 +63,20 @@ set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # scan chains
-# the chains of both domains share these pins, so each pin is timed against both clocks
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_clock -max 4500 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 4500 $scan_outputs
-set_output_delay {*}$core_clock -min 0 $scan_outputs
-set_input_delay {*}$apb_clock -max 4500 -add_delay $scan_inputs
-set_input_delay {*}$apb_clock -min 0 -add_delay $scan_inputs
-set_output_delay {*}$apb_clock -max 4500 -add_delay $scan_outputs
-set_output_delay {*}$apb_clock -min 0 -add_delay $scan_outputs
+# Stitching gives the core domain its chains first, so the last of the top's own chains, scan_in[15] to
+# scan_out[15], holds the APB flops.
+set apb_scan_inputs [get_ports {scan_in[15]}]
+set apb_scan_outputs [get_ports {scan_out[15]}]
+set core_scan_inputs [remove_from_collection [get_ports {scan_in[*]}] $apb_scan_inputs]
+set core_scan_outputs [remove_from_collection [get_ports {scan_out[*]}] $apb_scan_outputs]
+set_input_delay {*}$core_clock -max 4500 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 4500 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 4500 $apb_scan_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_scan_inputs
+set_output_delay {*}$apb_clock -max 4500 $apb_scan_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # asynchronous resets
 # rst_n and presetn assert without a clock and release through the reset synchronizers, so they are bounded to one core period and not checked for hold
