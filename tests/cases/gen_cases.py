@@ -475,7 +475,35 @@ def pass_boundaries():
 
     first = cell_point(rng, 1, 5, 7)
     case.job([first] + [random_point(rng, 1) for _ in range(129)] + [first], 1, 1)
+
+    signed_zero_job(case)
     return case
+
+
+def signed_zero_job(case):
+    """Three passes of two samples, in which x of each offset word underflows to -0 and
+    then takes partials of -0 from every slice.
+
+    With fy = 0 and align 0, gx of slice 0 is 8 x d1. One product of slice 0 at corner 01
+    gives gx = 2^-123 in the first pass and -(2^-123 + 2^-130) in the second, whose sum
+    underflows to -0. In the third pass every activation at corners 01 and 11 is -0 and
+    every gradient is positive, so those corner sums are -0 + -0 in every slice, d1 and d2
+    are -0, and x stays -0 only if every one of those adds keeps the sign. Sample 0 has an
+    even x0 and sample 1 an odd one, so the corner sums sit in banks 1 and 3, then 0 and 2."""
+    rng = case.rng
+    cells = [(4, 6), (9, 10)]
+    points = [cell_point(rng, 0, x0, y0, rng.randrange(4096), 0) for x0, y0 in cells]
+    negative_zeros = sum(0x8000 << (16 * c) for c in range(CHANNELS))
+    tiles = [[0] * POSITIONS for _ in range(3)]
+    for x0, y0 in cells:
+        tiles[0][16 * y0 + x0 + 1] = bf16(0, -126)
+        tiles[1][16 * y0 + x0 + 1] = bf16(0, -126, 129)
+        tiles[2][16 * y0 + x0 + 1] = negative_zeros
+        tiles[2][16 * (y0 + 1) + x0 + 1] = negative_zeros
+    gradients = [[bf16(0, 0), 0, 0, 0] * len(cells), [bf16(1, 0), 0, 0, 0] * len(cells)]
+    gradients.append([sum((random_bf16(rng) & 0x7FFF) << (16 * s) for s in range(SLICES))
+                      for _ in range(4 * len(cells))])
+    case.job(points, 3, 0, gradients, tiles)
 
 
 # other sequences
