@@ -164,7 +164,8 @@ SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check
   scripts/xcheck_reset.sh $(name) $(call results,$(name))/6_final.odb \
   $(if $(filter gsb_top,$(name)),$(call results,gsb_slice)/6_final.odb) || status=1; \
   openroad -python -exit scripts/vt_share.py $(call results,$(name))/6_final.odb \
-  $(if $(filter gsb_top,$(name)),--block 'u_slice*=$(call results,gsb_slice)/6_final.odb') || status=1;) \
+  $(if $(filter gsb_top,$(name)),--block 'u_slice*=$(call results,gsb_slice)/6_final.odb') || status=1; \
+  openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1;) \
   scripts/latency_check.sh --threads $(THREADS) || status=1;
 
 signoff: views
@@ -175,7 +176,7 @@ signoff: views
 
 # continuous integration
 # Every step runs, even after another has failed, and leaves build/ci/STEP.pass or STEP.fail beside its log.
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS := macros,grid
 CI_STEPS := ci-place-gsb_slice ci-synth-gsb_top ci-function-gsb_slice ci-function-gsb_top \
   ci-early-gsb_slice ci-early-gsb_top ci-layout-gsb_slice ci-floorplan-gsb_slice

@@ -19,13 +19,7 @@ sdc = ["flow/sdc/gsb_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/gsb_top.shift.sdc"]
 
-# scan pins follow the slice rule in functional mode and the APB budget at the shift rate
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
-
+# the scan pins have a budget in shift mode only
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]

@@ -63,7 +63,7 @@ machine lacks.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the slice through placement, the early sign-off run at both levels, and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement, the early sign-off run at both levels, and the floorplan and scan check |
 | `make bench` | the twelve testbench runs (`tb/run.sh`) |
 | `make model` | the bank-pipeline Murphi model and its faulty variants (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
