@@ -110,8 +110,9 @@ synth floorplan global_place place cts route final views: %: $(foreach name,$(LE
 # The slice hands over the abstract that the top was built on. The top's timing models are written one corner
 # a session, since with several loaded the fast model takes the slow clock-to-output, and each mode's SDC is
 # written in a session of its own, since OpenSTA can't replace a port delay that has a reference pin.
-kit_libs = $(foreach part,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
-  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part)_$(vt)_$(1)_nldm_*.lib*)))
+# the kit holds a second release of one FF library, which the platform does not use
+kit_libs = $(filter-out %_250407.lib.gz,$(foreach part,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part)_$(vt)_$(1)_nldm_*.lib*))))
 macro_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib)
 kit_corner_slow := SS
 kit_corner_typical := TT
@@ -166,7 +167,8 @@ SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check
   openroad -python -exit scripts/vt_share.py $(call results,$(name))/6_final.odb \
   $(if $(filter gsb_top,$(name)),--block 'u_slice*=$(call results,gsb_slice)/6_final.odb') || status=1; \
   openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1;) \
-  scripts/latency_check.sh --threads $(THREADS) || status=1;
+  scripts/latency_check.sh --threads $(THREADS) || status=1; \
+  scripts/flat_timing.sh --threads $(THREADS) || status=1;
 
 signoff: views
 	@status=0; \

@@ -1,0 +1,187 @@
+set level $::env(FLAT_TIMING_LEVEL)
+set mode $::env(FLAT_TIMING_MODE)
+set corner $::env(FLAT_TIMING_CORNER)
+
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 2
+}
+
+# libraries of one corner
+suppress_msg 1212
+foreach lib $::env(FLAT_TIMING_LIBS) {
+  read_liberty $lib
+}
+
+# netlists and parasitics
+foreach netlist $::env(FLAT_TIMING_NETLISTS) {
+  read_verilog $netlist
+}
+if {![link_design $level]} {
+  fail "could not link $level"
+}
+
+# The flow extracts one set of parasitics, which serves every corner, as ASAP7 has one
+# set of extraction rules. The level's own SPEF must come first, since it replaces the
+# networks of its nets, and each copy of the block then adds its side of every net that
+# crosses the boundary.
+read_spef $::env(FLAT_TIMING_SPEF)
+set blocks {}
+if {[info exists ::env(FLAT_TIMING_BLOCK)] && $::env(FLAT_TIMING_BLOCK) ne ""} {
+  set block $::env(FLAT_TIMING_BLOCK)
+  foreach instance [get_cells -filter "ref_name == $block" *] {
+    lappend blocks [get_full_name $instance]
+  }
+  if {![llength $blocks]} {
+    fail "$level holds no instance of $block"
+  }
+  foreach instance $blocks {
+    read_spef -path $instance $::env(FLAT_TIMING_BLOCK_SPEF)
+  }
+  puts "flat_timing: $block instances [join $blocks {, }]"
+}
+
+# annotation
+# Unused inputs and the tree's dummy loads drive nothing and have no parasitics, so only
+# drivers with a load count.
+proc load_count {pin} {
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && [$other is_load]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+      $annotation -> unannotated unannotated_names partial partial_names]} {
+  fail "could not read the parasitic annotation report"
+}
+set missing $partial_names
+set unloaded 0
+foreach name $unannotated_names {
+  if {[load_count [sta::find_pin $name]] > 0} {
+    lappend missing $name
+  } else {
+    incr unloaded
+  }
+}
+puts "flat_timing: $unloaded drivers without a load have no parasitics"
+if {[llength $missing]} {
+  fail "[llength $missing] loaded drivers lack parasitics, the first [lindex $missing 0]"
+}
+
+# constraints
+# The SDC is in ps, and reports are in ns. At a top read flat, the port budgets count from
+# the mean clock arrival over every register, those in the blocks included.
+if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
+  fail "the first library does not set the time unit to ps"
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_TIMING_SDC)
+set_cmd_units -time ns
+
+# Unclocked registers and unconstrained endpoints fail the session, since no slack covers
+# them.
+sta::redirect_string_begin
+check_setup -verbose
+set setup_report [string trim [sta::redirect_string_end]]
+set constrained [expr {$setup_report eq ""}]
+if {!$constrained} {
+  puts $setup_report
+}
+
+# The owner of a pin is the block instance that holds it, or the level itself.
+proc owner {pin} {
+  global blocks level
+  set name [get_full_name $pin]
+  foreach instance $blocks {
+    if {[string first $instance/ $name] == 0} {
+      return $instance
+    }
+  }
+  return $level
+}
+
+proc crossing {path_end} {
+  set owners {}
+  foreach point [get_property $path_end points] {
+    set pin_owner [owner [get_property $point pin]]
+    if {[lindex $owners end] ne $pin_owner} {
+      lappend owners $pin_owner
+    }
+  }
+  return $owners
+}
+
+# worst paths by group
+set path_count 5
+set listed_count 0
+set crossing_count 0
+foreach side {max min} check {setup hold} {
+  foreach group [sta::path_group_names] {
+    set failing [find_timing_paths -path_group [list $group] -path_delay $side \
+      -group_path_count 100000000 -endpoint_path_count 1 -slack_max 0]
+    set failing_count 0
+    set tns 0.0
+    foreach path_end $failing {
+      set slack [get_property $path_end slack]
+      if {$slack < 0} {
+        incr failing_count
+        set tns [expr {$tns + $slack}]
+      }
+    }
+
+    # a search frees the path ends of the one before
+    set worst [find_timing_paths -path_group [list $group] -path_delay $side \
+      -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $worst]} continue
+    puts [format "flat_timing: %s group %s worst %+.4f ns tns %.4f ns failing %d" \
+      $check $group [get_property [lindex $worst 0] slack] $tns $failing_count]
+    foreach path_end $worst {
+      incr listed_count
+      set owners [crossing $path_end]
+      if {[llength $owners] > 1} {
+        incr crossing_count
+        set where "crosses [join $owners { > }]"
+      } else {
+        set where "inside $owners"
+      }
+      puts [format "  %+.4f %s: %s -> %s" [get_property $path_end slack] $where \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+}
+puts "flat_timing: $crossing_count of the $listed_count paths listed cross a block boundary"
+
+# worst setup and hold paths in full
+report_checks -path_delay max -fields {slew cap fanout} -digits 4
+report_checks -path_delay min -fields {slew cap fanout} -digits 4
+
+# summary
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+  fail "no constrained setup or hold path"
+}
+puts [format "flat_timing: %s %s %s setup %+.4f ns tns %.4f ns hold %+.4f ns tns %.4f ns" \
+  $level $mode $corner $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
+if {!$constrained} {
+  set warnings [lmap line [split $setup_report "\n"] {
+    if {![regexp {^Warning: (.*)$} $line -> text]} continue
+    set text
+  }]
+  puts "flat_timing: FAIL check_setup: [join $warnings { }]"
+  exit 1
+}
+if {$setup < 0 || $hold < 0} {
+  exit 1
+}
+exit 0
