@@ -7,7 +7,8 @@ BUILD := build
 LEVELS := gsb_slice gsb_top
 RTL := rtl/gsb_pkg.sv $(filter-out rtl/gsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_MODELS := $(sort $(wildcard rtl/model/*.v))
-FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*))
+# the abstract script serves only the abstract stage, which names it itself
+FLOW_SCRIPTS := $(filter-out flow/scripts/abstract.tcl,$(sort $(wildcard flow/scripts/*)))
 CORNERS := slow typical fast
 
 comma := ,
@@ -54,7 +55,11 @@ orfs = env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(FLOW_HOME) \
 flow_inputs = flow/$(1)/config.mk $(wildcard flow/sdc/$(1).*.sdc) $(FLOW_SCRIPTS) $(if $(filter gsb_top,$(1)),$(SLICE_VIEWS))
 after = $(addprefix $(call results,$(1))/,$(2)) $(call flow_inputs,$(1))
 
-synth_inputs = $(RTL) $(call flow_inputs,$(1))
+# the slice's synthesis reads only the modules that its configuration names
+level_rtl_gsb_slice = $(foreach file,$(RTL),$(if $(shell grep -qw $(basename $(notdir $(file))) \
+  flow/gsb_slice/config.mk && echo 1),$(file)))
+level_rtl_gsb_top = $(RTL)
+synth_inputs = $(level_rtl_$(1)) $(call flow_inputs,$(1))
 synth_run = $(call orfs,$(1),clean_synth) && $(call orfs,$(1),synth)
 floorplan_run = $(call orfs,$(1),do-floorplan)
 global_place_run = $(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -69,6 +74,8 @@ final_run = $(call orfs,$(1),do-finish) && $(call orfs,$(1),do-gds)
 SLICE_ABSTRACT_FROM ?= final
 abstract_source_place := 3_place
 abstract_source_final := 6_final
+abstract_inputs_place := 3_place.odb
+abstract_inputs_final := 6_final.odb 6_final.spef
 abstract_run = $(foreach corner,$(CORNERS),$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
   ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=$(abstract_source_$(SLICE_ABSTRACT_FROM)) \
   'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' RUN_LOG_NAME_STEM=abstract_$(corner)) && ) true
@@ -100,7 +107,8 @@ $(call stage,$(1),views,final,$(call after,$(1),6_final.odb 6_final.gds 6_final.
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
-$(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_slice,$(abstract_source_$(SLICE_ABSTRACT_FROM)).odb)))
+$(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_slice,$(abstract_inputs_$(SLICE_ABSTRACT_FROM))) \
+  flow/scripts/abstract.tcl))
 
 $(call stamp,gsb_top,synth).sum: $(call stamp,gsb_slice,abstract).done
 

@@ -13,10 +13,18 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $results/$stem.odb
 
 # The models are written without a driving cell on the clock port, which would add its delay to every arc.
+# From the tree on, the clock is propagated, so that every arc carries the slice's own latency.
 set ::env(GSB_TIMING_MODEL) 1
+if {$stem ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $results/$stem.spef]} {
+  read_spef $results/$stem.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
