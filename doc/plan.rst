@@ -1227,17 +1227,30 @@ every slice position and the slice's reserved M6 tracks fall on the top's M6
 tracks. The SRAMs' M4 supply rails connect to the M5 straps above them.
 
 The band and channels have the same rails and M5 straps. The top's supply runs
-on M8 straps of 1.2 um on a 10.24 um pitch and M9 straps of 1.6 um on a 20 um
-pitch, with its pins on M9. Single-cut via stacks from M8 down to M5, two at
-each crossing, join the M8 straps to every M5 strap below them, the slices'
-supply pins included. Each
-stack stands at the centre of its M5 strap, so its M7 landing is on a free
-track, and over a slice its M6 landing is on one of the slice's reserved
-tracks, which belong to the top. M6 and M7 carry supply only as these landings,
-and the drop is computed with them.
+on M8 straps of 3.0 um on a 10.24 um pitch and M9 straps of 4.0 um on a 20 um
+pitch, in pairs of VDD and VSS, with its pins on M9. Single-cut via stacks from
+M8 down to M5, three at each crossing, join the M8 straps to every M5 strap
+below them, the slices' supply pins included. Each stack stands at the centre
+of its M5 strap, so its M7 landing is on a free track, and over a slice its M6
+landing is on one of the slice's reserved tracks, which belong to the top. M6
+and M7 carry supply only as these landings, and the drop is computed with them.
+
+M8 and M9 are thin in this kit, and the four slices draw most of the block's
+current in a small area. A mesh of narrow straps fed at a few points therefore
+loses most of the budget in M9 alone, so the straps take half of each layer.
+No signal is routed above M7, so the width costs no routing tracks.
 
 The static drop limit of 2.5% a rail is shared between the levels, since their
 drops add. The drop is judged at the typical corner (0.7 V).
+
+The block is fed from the chip's bump array above it. Sign-off takes the
+supply at the bumps, not along every M9 strap. VDD and VSS bumps each stand on
+a 40 um square grid, the two grids offset by 20 um in both directions, and each
+bump feeds the M9 straps of its net under its 16 um pad. The feed points are
+listed in ``signoff/gsb_top.toml``, written by ``scripts/bump_sources.py``
+from the routed database. A slice is fed at its M5 pins in its own run, so its
+1.0% covers the drop inside it, and the top's 1.5% covers the path from the
+bumps to those pins.
 
 .. list-table::
    :header-rows: 1

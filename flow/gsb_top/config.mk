@@ -65,13 +65,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_stacks.tcl
 export SLICE_STRAP_PITCH = 3.84
 export SLICE_RESERVED_M6_EVERY = 5
-export TOP_M8_WIDTH = 1.2
+export TOP_M8_WIDTH = 3.0
 export TOP_M8_SPACING = 1.0
 export TOP_M8_PITCH = 10.24
-export TOP_M9_WIDTH = 1.6
+export TOP_M9_WIDTH = 4.0
 export TOP_M9_SPACING = 2.0
 export TOP_M9_PITCH = 20.0
-export TOP_STACKS_PER_CROSSING = 2
+export TOP_STACKS_PER_CROSSING = 3
 export MAX_ROUTING_LAYER = M7
 
 # placement
