@@ -1227,9 +1227,9 @@ every slice position and the slice's reserved M6 tracks fall on the top's M6
 tracks. The SRAMs' M4 supply rails connect to the M5 straps above them.
 
 The band and channels have the same rails and M5 straps. The top's supply runs
-on M8 straps of 3.0 um on a 10.24 um pitch and M9 straps of 4.0 um on a 20 um
+on M8 straps of 1.76 um on a 6.0 um pitch and M9 straps of 4.0 um on a 20 um
 pitch, in pairs of VDD and VSS, with its pins on M9. Single-cut via stacks from
-M8 down to M5, three at each crossing, join the M8 straps to every M5 strap
+M8 down to M5, two at each crossing, join the M8 straps to every M5 strap
 below them, the slices' supply pins included. Each stack stands at the centre
 of its M5 strap, so its M7 landing is on a free track, and over a slice its M6
 landing is on one of the slice's reserved tracks, which belong to the top. M6
@@ -1237,8 +1237,10 @@ and M7 carry supply only as these landings, and the drop is computed with them.
 
 M8 and M9 are thin in this kit, and the four slices draw most of the block's
 current in a small area. A mesh of narrow straps fed at a few points therefore
-loses most of the budget in M9 alone, so the straps take half of each layer.
-No signal is routed above M7, so the width costs no routing tracks.
+loses most of the budget in M9 alone, so the straps cover about half of M8 and
+M9. No signal is routed above M7, so the width costs no routing tracks. An M8
+strap stays under 1.805 um, since a wider one needs two cuts in every via from
+below.
 
 The static drop limit of 2.5% a rail is shared between the levels, since their
 drops add. The drop is judged at the typical corner (0.7 V).

@@ -98,6 +98,107 @@ reason = "the launch register holds still from the START write until the acknowl
 
 [power]
 mode = "func"
+# the bumps above the block feed the M9 straps under their pads; points written by
+# scripts/bump_sources.py from the top database
+sources.VDD = [
+  ["M9", 9.080, 16.220], ["M9", 9.080, 20.220], ["M9", 9.080, 24.220], ["M9", 9.080, 28.220], ["M9", 9.080, 32.220],
+  ["M9", 9.080, 56.220], ["M9", 9.080, 60.220], ["M9", 9.080, 64.220], ["M9", 9.080, 68.220], ["M9", 9.080, 72.220],
+  ["M9", 9.080, 96.220], ["M9", 9.080, 100.220], ["M9", 9.080, 104.220], ["M9", 9.080, 108.220], ["M9", 9.080, 112.220],
+  ["M9", 9.080, 136.220], ["M9", 9.080, 140.220], ["M9", 9.080, 144.220], ["M9", 9.080, 148.220], ["M9", 9.080, 152.220],
+  ["M9", 9.080, 176.220], ["M9", 9.080, 180.220], ["M9", 9.080, 184.220], ["M9", 9.080, 188.220], ["M9", 9.080, 192.220],
+  ["M9", 49.080, 16.220], ["M9", 49.080, 20.220], ["M9", 49.080, 24.220], ["M9", 49.080, 28.220], ["M9", 49.080, 32.220],
+  ["M9", 49.080, 56.220], ["M9", 49.080, 60.220], ["M9", 49.080, 64.220], ["M9", 49.080, 68.220], ["M9", 49.080, 72.220],
+  ["M9", 49.080, 96.220], ["M9", 49.080, 100.220], ["M9", 49.080, 104.220], ["M9", 49.080, 108.220], ["M9", 49.080, 112.220],
+  ["M9", 49.080, 136.220], ["M9", 49.080, 140.220], ["M9", 49.080, 144.220], ["M9", 49.080, 148.220], ["M9", 49.080, 152.220],
+  ["M9", 49.080, 176.220], ["M9", 49.080, 180.220], ["M9", 49.080, 184.220], ["M9", 49.080, 188.220], ["M9", 49.080, 192.220],
+  ["M9", 89.080, 16.220], ["M9", 89.080, 20.220], ["M9", 89.080, 24.220], ["M9", 89.080, 28.220], ["M9", 89.080, 32.220],
+  ["M9", 89.080, 56.220], ["M9", 89.080, 60.220], ["M9", 89.080, 64.220], ["M9", 89.080, 68.220], ["M9", 89.080, 72.220],
+  ["M9", 89.080, 96.220], ["M9", 89.080, 100.220], ["M9", 89.080, 104.220], ["M9", 89.080, 108.220], ["M9", 89.080, 112.220],
+  ["M9", 89.080, 136.220], ["M9", 89.080, 140.220], ["M9", 89.080, 144.220], ["M9", 89.080, 148.220], ["M9", 89.080, 152.220],
+  ["M9", 89.080, 176.220], ["M9", 89.080, 180.220], ["M9", 89.080, 184.220], ["M9", 89.080, 188.220], ["M9", 89.080, 192.220],
+  ["M9", 129.080, 16.220], ["M9", 129.080, 20.220], ["M9", 129.080, 24.220], ["M9", 129.080, 28.220], ["M9", 129.080, 32.220],
+  ["M9", 129.080, 56.220], ["M9", 129.080, 60.220], ["M9", 129.080, 64.220], ["M9", 129.080, 68.220], ["M9", 129.080, 72.220],
+  ["M9", 129.080, 96.220], ["M9", 129.080, 100.220], ["M9", 129.080, 104.220], ["M9", 129.080, 108.220], ["M9", 129.080, 112.220],
+  ["M9", 129.080, 136.220], ["M9", 129.080, 140.220], ["M9", 129.080, 144.220], ["M9", 129.080, 148.220], ["M9", 129.080, 152.220],
+  ["M9", 129.080, 176.220], ["M9", 129.080, 180.220], ["M9", 129.080, 184.220], ["M9", 129.080, 188.220], ["M9", 129.080, 192.220],
+  ["M9", 169.080, 16.220], ["M9", 169.080, 20.220], ["M9", 169.080, 24.220], ["M9", 169.080, 28.220], ["M9", 169.080, 32.220],
+  ["M9", 169.080, 56.220], ["M9", 169.080, 60.220], ["M9", 169.080, 64.220], ["M9", 169.080, 68.220], ["M9", 169.080, 72.220],
+  ["M9", 169.080, 96.220], ["M9", 169.080, 100.220], ["M9", 169.080, 104.220], ["M9", 169.080, 108.220], ["M9", 169.080, 112.220],
+  ["M9", 169.080, 136.220], ["M9", 169.080, 140.220], ["M9", 169.080, 144.220], ["M9", 169.080, 148.220], ["M9", 169.080, 152.220],
+  ["M9", 169.080, 176.220], ["M9", 169.080, 180.220], ["M9", 169.080, 184.220], ["M9", 169.080, 188.220], ["M9", 169.080, 192.220],
+  ["M9", 209.080, 16.220], ["M9", 209.080, 20.220], ["M9", 209.080, 24.220], ["M9", 209.080, 28.220], ["M9", 209.080, 32.220],
+  ["M9", 209.080, 56.220], ["M9", 209.080, 60.220], ["M9", 209.080, 64.220], ["M9", 209.080, 68.220], ["M9", 209.080, 72.220],
+  ["M9", 209.080, 96.220], ["M9", 209.080, 100.220], ["M9", 209.080, 104.220], ["M9", 209.080, 108.220], ["M9", 209.080, 112.220],
+  ["M9", 209.080, 136.220], ["M9", 209.080, 140.220], ["M9", 209.080, 144.220], ["M9", 209.080, 148.220], ["M9", 209.080, 152.220],
+  ["M9", 209.080, 176.220], ["M9", 209.080, 180.220], ["M9", 209.080, 184.220], ["M9", 209.080, 188.220], ["M9", 209.080, 192.220],
+  ["M9", 249.080, 16.220], ["M9", 249.080, 20.220], ["M9", 249.080, 24.220], ["M9", 249.080, 28.220], ["M9", 249.080, 32.220],
+  ["M9", 249.080, 56.220], ["M9", 249.080, 60.220], ["M9", 249.080, 64.220], ["M9", 249.080, 68.220], ["M9", 249.080, 72.220],
+  ["M9", 249.080, 96.220], ["M9", 249.080, 100.220], ["M9", 249.080, 104.220], ["M9", 249.080, 108.220], ["M9", 249.080, 112.220],
+  ["M9", 249.080, 136.220], ["M9", 249.080, 140.220], ["M9", 249.080, 144.220], ["M9", 249.080, 148.220], ["M9", 249.080, 152.220],
+  ["M9", 249.080, 176.220], ["M9", 249.080, 180.220], ["M9", 249.080, 184.220], ["M9", 249.080, 188.220], ["M9", 249.080, 192.220],
+  ["M9", 289.080, 16.220], ["M9", 289.080, 20.220], ["M9", 289.080, 24.220], ["M9", 289.080, 28.220], ["M9", 289.080, 32.220],
+  ["M9", 289.080, 56.220], ["M9", 289.080, 60.220], ["M9", 289.080, 64.220], ["M9", 289.080, 68.220], ["M9", 289.080, 72.220],
+  ["M9", 289.080, 96.220], ["M9", 289.080, 100.220], ["M9", 289.080, 104.220], ["M9", 289.080, 108.220], ["M9", 289.080, 112.220],
+  ["M9", 289.080, 136.220], ["M9", 289.080, 140.220], ["M9", 289.080, 144.220], ["M9", 289.080, 148.220], ["M9", 289.080, 152.220],
+  ["M9", 289.080, 176.220], ["M9", 289.080, 180.220], ["M9", 289.080, 184.220], ["M9", 289.080, 188.220], ["M9", 289.080, 192.220],
+  ["M9", 329.080, 16.220], ["M9", 329.080, 20.220], ["M9", 329.080, 24.220], ["M9", 329.080, 28.220], ["M9", 329.080, 32.220],
+  ["M9", 329.080, 56.220], ["M9", 329.080, 60.220], ["M9", 329.080, 64.220], ["M9", 329.080, 68.220], ["M9", 329.080, 72.220],
+  ["M9", 329.080, 96.220], ["M9", 329.080, 100.220], ["M9", 329.080, 104.220], ["M9", 329.080, 108.220], ["M9", 329.080, 112.220],
+  ["M9", 329.080, 136.220], ["M9", 329.080, 140.220], ["M9", 329.080, 144.220], ["M9", 329.080, 148.220], ["M9", 329.080, 152.220],
+  ["M9", 329.080, 176.220], ["M9", 329.080, 180.220], ["M9", 329.080, 184.220], ["M9", 329.080, 188.220], ["M9", 329.080, 192.220],
+  ["M9", 369.080, 16.220], ["M9", 369.080, 20.220], ["M9", 369.080, 24.220], ["M9", 369.080, 28.220], ["M9", 369.080, 32.220],
+  ["M9", 369.080, 56.220], ["M9", 369.080, 60.220], ["M9", 369.080, 64.220], ["M9", 369.080, 68.220], ["M9", 369.080, 72.220],
+  ["M9", 369.080, 96.220], ["M9", 369.080, 100.220], ["M9", 369.080, 104.220], ["M9", 369.080, 108.220], ["M9", 369.080, 112.220],
+  ["M9", 369.080, 136.220], ["M9", 369.080, 140.220], ["M9", 369.080, 144.220], ["M9", 369.080, 148.220], ["M9", 369.080, 152.220],
+  ["M9", 369.080, 176.220], ["M9", 369.080, 180.220], ["M9", 369.080, 184.220], ["M9", 369.080, 188.220], ["M9", 369.080, 192.220],
+  ["M9", 409.080, 16.220], ["M9", 409.080, 20.220], ["M9", 409.080, 24.220], ["M9", 409.080, 28.220], ["M9", 409.080, 32.220],
+  ["M9", 409.080, 56.220], ["M9", 409.080, 60.220], ["M9", 409.080, 64.220], ["M9", 409.080, 68.220], ["M9", 409.080, 72.220],
+  ["M9", 409.080, 96.220], ["M9", 409.080, 100.220], ["M9", 409.080, 104.220], ["M9", 409.080, 108.220], ["M9", 409.080, 112.220],
+  ["M9", 409.080, 136.220], ["M9", 409.080, 140.220], ["M9", 409.080, 144.220], ["M9", 409.080, 148.220], ["M9", 409.080, 152.220],
+  ["M9", 409.080, 176.220], ["M9", 409.080, 180.220], ["M9", 409.080, 184.220], ["M9", 409.080, 188.220], ["M9", 409.080, 192.220],
+]
+sources.VSS = [
+  ["M9", 23.080, 36.220], ["M9", 23.080, 40.220], ["M9", 23.080, 44.220], ["M9", 23.080, 48.220], ["M9", 23.080, 52.220],
+  ["M9", 23.080, 76.220], ["M9", 23.080, 80.220], ["M9", 23.080, 84.220], ["M9", 23.080, 88.220], ["M9", 23.080, 92.220],
+  ["M9", 23.080, 116.220], ["M9", 23.080, 120.220], ["M9", 23.080, 124.220], ["M9", 23.080, 128.220], ["M9", 23.080, 132.220],
+  ["M9", 23.080, 156.220], ["M9", 23.080, 160.220], ["M9", 23.080, 164.220], ["M9", 23.080, 168.220], ["M9", 23.080, 172.220],
+  ["M9", 63.080, 36.220], ["M9", 63.080, 40.220], ["M9", 63.080, 44.220], ["M9", 63.080, 48.220], ["M9", 63.080, 52.220],
+  ["M9", 63.080, 76.220], ["M9", 63.080, 80.220], ["M9", 63.080, 84.220], ["M9", 63.080, 88.220], ["M9", 63.080, 92.220],
+  ["M9", 63.080, 116.220], ["M9", 63.080, 120.220], ["M9", 63.080, 124.220], ["M9", 63.080, 128.220], ["M9", 63.080, 132.220],
+  ["M9", 63.080, 156.220], ["M9", 63.080, 160.220], ["M9", 63.080, 164.220], ["M9", 63.080, 168.220], ["M9", 63.080, 172.220],
+  ["M9", 103.080, 36.220], ["M9", 103.080, 40.220], ["M9", 103.080, 44.220], ["M9", 103.080, 48.220], ["M9", 103.080, 52.220],
+  ["M9", 103.080, 76.220], ["M9", 103.080, 80.220], ["M9", 103.080, 84.220], ["M9", 103.080, 88.220], ["M9", 103.080, 92.220],
+  ["M9", 103.080, 116.220], ["M9", 103.080, 120.220], ["M9", 103.080, 124.220], ["M9", 103.080, 128.220], ["M9", 103.080, 132.220],
+  ["M9", 103.080, 156.220], ["M9", 103.080, 160.220], ["M9", 103.080, 164.220], ["M9", 103.080, 168.220], ["M9", 103.080, 172.220],
+  ["M9", 143.080, 36.220], ["M9", 143.080, 40.220], ["M9", 143.080, 44.220], ["M9", 143.080, 48.220], ["M9", 143.080, 52.220],
+  ["M9", 143.080, 76.220], ["M9", 143.080, 80.220], ["M9", 143.080, 84.220], ["M9", 143.080, 88.220], ["M9", 143.080, 92.220],
+  ["M9", 143.080, 116.220], ["M9", 143.080, 120.220], ["M9", 143.080, 124.220], ["M9", 143.080, 128.220], ["M9", 143.080, 132.220],
+  ["M9", 143.080, 156.220], ["M9", 143.080, 160.220], ["M9", 143.080, 164.220], ["M9", 143.080, 168.220], ["M9", 143.080, 172.220],
+  ["M9", 183.080, 36.220], ["M9", 183.080, 40.220], ["M9", 183.080, 44.220], ["M9", 183.080, 48.220], ["M9", 183.080, 52.220],
+  ["M9", 183.080, 76.220], ["M9", 183.080, 80.220], ["M9", 183.080, 84.220], ["M9", 183.080, 88.220], ["M9", 183.080, 92.220],
+  ["M9", 183.080, 116.220], ["M9", 183.080, 120.220], ["M9", 183.080, 124.220], ["M9", 183.080, 128.220], ["M9", 183.080, 132.220],
+  ["M9", 183.080, 156.220], ["M9", 183.080, 160.220], ["M9", 183.080, 164.220], ["M9", 183.080, 168.220], ["M9", 183.080, 172.220],
+  ["M9", 223.080, 36.220], ["M9", 223.080, 40.220], ["M9", 223.080, 44.220], ["M9", 223.080, 48.220], ["M9", 223.080, 52.220],
+  ["M9", 223.080, 76.220], ["M9", 223.080, 80.220], ["M9", 223.080, 84.220], ["M9", 223.080, 88.220], ["M9", 223.080, 92.220],
+  ["M9", 223.080, 116.220], ["M9", 223.080, 120.220], ["M9", 223.080, 124.220], ["M9", 223.080, 128.220], ["M9", 223.080, 132.220],
+  ["M9", 223.080, 156.220], ["M9", 223.080, 160.220], ["M9", 223.080, 164.220], ["M9", 223.080, 168.220], ["M9", 223.080, 172.220],
+  ["M9", 263.080, 36.220], ["M9", 263.080, 40.220], ["M9", 263.080, 44.220], ["M9", 263.080, 48.220], ["M9", 263.080, 52.220],
+  ["M9", 263.080, 76.220], ["M9", 263.080, 80.220], ["M9", 263.080, 84.220], ["M9", 263.080, 88.220], ["M9", 263.080, 92.220],
+  ["M9", 263.080, 116.220], ["M9", 263.080, 120.220], ["M9", 263.080, 124.220], ["M9", 263.080, 128.220], ["M9", 263.080, 132.220],
+  ["M9", 263.080, 156.220], ["M9", 263.080, 160.220], ["M9", 263.080, 164.220], ["M9", 263.080, 168.220], ["M9", 263.080, 172.220],
+  ["M9", 303.080, 36.220], ["M9", 303.080, 40.220], ["M9", 303.080, 44.220], ["M9", 303.080, 48.220], ["M9", 303.080, 52.220],
+  ["M9", 303.080, 76.220], ["M9", 303.080, 80.220], ["M9", 303.080, 84.220], ["M9", 303.080, 88.220], ["M9", 303.080, 92.220],
+  ["M9", 303.080, 116.220], ["M9", 303.080, 120.220], ["M9", 303.080, 124.220], ["M9", 303.080, 128.220], ["M9", 303.080, 132.220],
+  ["M9", 303.080, 156.220], ["M9", 303.080, 160.220], ["M9", 303.080, 164.220], ["M9", 303.080, 168.220], ["M9", 303.080, 172.220],
+  ["M9", 343.080, 36.220], ["M9", 343.080, 40.220], ["M9", 343.080, 44.220], ["M9", 343.080, 48.220], ["M9", 343.080, 52.220],
+  ["M9", 343.080, 76.220], ["M9", 343.080, 80.220], ["M9", 343.080, 84.220], ["M9", 343.080, 88.220], ["M9", 343.080, 92.220],
+  ["M9", 343.080, 116.220], ["M9", 343.080, 120.220], ["M9", 343.080, 124.220], ["M9", 343.080, 128.220], ["M9", 343.080, 132.220],
+  ["M9", 343.080, 156.220], ["M9", 343.080, 160.220], ["M9", 343.080, 164.220], ["M9", 343.080, 168.220], ["M9", 343.080, 172.220],
+  ["M9", 383.080, 36.220], ["M9", 383.080, 40.220], ["M9", 383.080, 44.220], ["M9", 383.080, 48.220], ["M9", 383.080, 52.220],
+  ["M9", 383.080, 76.220], ["M9", 383.080, 80.220], ["M9", 383.080, 84.220], ["M9", 383.080, 88.220], ["M9", 383.080, 92.220],
+  ["M9", 383.080, 116.220], ["M9", 383.080, 120.220], ["M9", 383.080, 124.220], ["M9", 383.080, 128.220], ["M9", 383.080, 132.220],
+  ["M9", 383.080, 156.220], ["M9", 383.080, 160.220], ["M9", 383.080, 164.220], ["M9", 383.080, 168.220], ["M9", 383.080, 172.220],
+]
 
 [[fault]]
 patch = "tests/faults/clear_same_cycle.patch"

@@ -65,13 +65,15 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_stacks.tcl
 export SLICE_STRAP_PITCH = 3.84
 export SLICE_RESERVED_M6_EVERY = 5
-export TOP_M8_WIDTH = 3.0
+# M8 straps stay under 1.805 um, beyond which every via from the single-cut stacks
+# below would need two cuts
+export TOP_M8_WIDTH = 1.76
 export TOP_M8_SPACING = 1.0
-export TOP_M8_PITCH = 10.24
+export TOP_M8_PITCH = 6.0
 export TOP_M9_WIDTH = 4.0
 export TOP_M9_SPACING = 2.0
 export TOP_M9_PITCH = 20.0
-export TOP_STACKS_PER_CROSSING = 3
+export TOP_STACKS_PER_CROSSING = 2
 export MAX_ROUTING_LAYER = M7
 
 # placement
