@@ -74,3 +74,12 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 5,745
+   * - slice rebuilt (gsb_slice_final.rst)
+     - 6
+     - GDS, SIGNOFF PASS
+     - +8.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 5,747
