@@ -80,6 +80,33 @@ abstract_run = $(foreach corner,$(CORNERS),$(call orfs,$(1),run RUN_SCRIPT=$(CUR
   ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=$(abstract_source_$(SLICE_ABSTRACT_FROM)) \
   'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' RUN_LOG_NAME_STEM=abstract_$(corner)) && ) true
 
+# hand-off views
+# The slice hands over the abstract that the top was built on. The top's timing models are written one corner
+# a session, since with several loaded the fast model takes the slow clock-to-output, and each mode's SDC is
+# written in a session of its own, since OpenSTA can't replace a port delay that has a reference pin.
+# the kit holds a second release of one FF library, which the platform does not use
+kit_libs = $(filter-out %_250407.lib.gz,$(foreach part,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part)_$(vt)_$(1)_nldm_*.lib*))))
+macro_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib)
+kit_corner_slow := SS
+kit_corner_typical := TT
+kit_corner_fast := FF
+
+# $(1) level, $(2) corner, $(3) mode, or nothing for the corner's timing model
+view_session = VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_OUT=$(BUILD)/views/$(1) \
+  VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
+  VIEW_LIBS="$(call kit_libs,$(kit_corner_$(2))) $(macro_libs) $(if $(filter gsb_top,$(1)),$(call results,gsb_slice)/gsb_slice_$(2).lib)" \
+  openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl > $(BUILD)/views/$(1)/$(2)$(if $(3),.$(3)).log 2>&1
+
+view_models_gsb_slice = cp $(SLICE_VIEWS) $(BUILD)/views/gsb_slice/
+view_models_gsb_top = $(foreach corner,$(CORNERS),$(call view_session,gsb_top,$(corner)) && ) true
+
+views_run = rm -rf $(BUILD)/views/$(1) && mkdir -p $(BUILD)/views/$(1) && $(view_models_$(1)) && \
+  $(foreach mode,func shift,$(call view_session,$(1),slow,$(mode)) && ) \
+  cp $(call results,$(1))/6_final.gds $(BUILD)/views/$(1)/$(1).gds && \
+  cp $(call results,$(1))/6_final.v $(BUILD)/views/$(1)/$(1).v && \
+  cp $(call results,$(1))/6_final.spef $(BUILD)/views/$(1)/$(1).spef
+
 # $(1) level, $(2) stage, $(3) stage before, $(4) inputs
 define stage
 $(call stamp,$(1),$(2)).sum: $(if $(3),$(call stamp,$(1),$(3)).done) FORCE
@@ -113,33 +140,6 @@ $(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_s
 $(call stamp,gsb_top,synth).sum: $(call stamp,gsb_slice,abstract).done
 
 synth floorplan global_place place cts route final views: %: $(foreach name,$(LEVELS),%-$(name))
-
-# hand-off views
-# The slice hands over the abstract that the top was built on. The top's timing models are written one corner
-# a session, since with several loaded the fast model takes the slow clock-to-output, and each mode's SDC is
-# written in a session of its own, since OpenSTA can't replace a port delay that has a reference pin.
-# the kit holds a second release of one FF library, which the platform does not use
-kit_libs = $(filter-out %_250407.lib.gz,$(foreach part,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
-  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part)_$(vt)_$(1)_nldm_*.lib*))))
-macro_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib)
-kit_corner_slow := SS
-kit_corner_typical := TT
-kit_corner_fast := FF
-
-# $(1) level, $(2) corner, $(3) mode, or nothing for the corner's timing model
-view_session = VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_OUT=$(BUILD)/views/$(1) \
-  VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
-  VIEW_LIBS="$(call kit_libs,$(kit_corner_$(2))) $(macro_libs) $(if $(filter gsb_top,$(1)),$(call results,gsb_slice)/gsb_slice_$(2).lib)" \
-  openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl > $(BUILD)/views/$(1)/$(2)$(if $(3),.$(3)).log 2>&1
-
-view_models_gsb_slice = cp $(SLICE_VIEWS) $(BUILD)/views/gsb_slice/
-view_models_gsb_top = $(foreach corner,$(CORNERS),$(call view_session,gsb_top,$(corner)) && ) true
-
-views_run = rm -rf $(BUILD)/views/$(1) && mkdir -p $(BUILD)/views/$(1) && $(view_models_$(1)) && \
-  $(foreach mode,func shift,$(call view_session,$(1),slow,$(mode)) && ) \
-  cp $(call results,$(1))/6_final.gds $(BUILD)/views/$(1)/$(1).gds && \
-  cp $(call results,$(1))/6_final.v $(BUILD)/views/$(1)/$(1).v && \
-  cp $(call results,$(1))/6_final.spef $(BUILD)/views/$(1)/$(1).spef
 
 $(call stamp,gsb_slice,views).sum: $(call stamp,gsb_slice,abstract).done
 
