@@ -621,8 +621,12 @@ read. Consecutive reads of one bank go to different addresses, so the clear of
 one word never meets the read of the same word.
 
 A read is issued only while fewer than ``DRAIN_CREDITS`` + 1 = 5 beats are in
-flight or waiting (four buffer entries in the band and the output register), and
-a slot freed by a beat taken in the same cycle is used at once. A beat returns
+flight or waiting in the drain queue, and a slot freed by a beat taken in the
+same cycle is used at once. The queue is a ring of five slots in the band. A
+returning beat is written into the next slot, and ``drain_data`` and
+``drain_last`` are taken from the oldest slot through a multiplexer, so
+``drain_ready`` reaches only the queue's pointers and never the slots' 1,280
+registers along the band. A beat returns
 ``DRAIN_LAT`` + 1 = 4 cycles after its read is issued and can leave one cycle
 later, so five slots keep the drain at one beat a cycle while ``drain_ready`` is
 high, and a stall never loses a word that was read and cleared.
@@ -703,8 +707,8 @@ cycles, and its last beat is in the dispatch output register ``4n + 1`` cycles
 after its first sample started. The first drain read is issued
 ``UPDATE_FLUSH`` - 1 cycles after that and reaches the slice pins one cycle
 later. The reads take 512 cycles, one a cycle, because the five slots of the
-drain buffer cover the ``DRAIN_LAT`` + 1 = 4 cycles from a read to its data and
-the cycle to the output register. The half is clean for pass k+2 in the cycle
+drain queue cover the ``DRAIN_LAT`` + 1 = 4 cycles from a read to its data and
+the cycle in the queue. The half is clean for pass k+2 in the cycle
 after the last read. A half therefore turns around in::
 
     T = (4n + 1) + (UPDATE_FLUSH - 1) + 511 + 1 = 4n + 512 + UPDATE_FLUSH = 4n + 523
