@@ -20,7 +20,9 @@ beat is transferred. The engine takes an input beat only at an edge where valid
 and ready are both high, and no ready output depends on a valid input. A ready
 may fall in any cycle, so a source must not assume that it stays high. Every
 input is registered at its pin, and every output comes from a register, gated
-for the ready and valid outputs by the synchronized reset. The ready, valid and
+for the ready and valid outputs by the synchronized reset. ``drain_data`` and
+``drain_last`` pass a multiplexer between the drain queue's slots, whose select
+is also a register, so no output depends on an input in the same cycle. The ready, valid and
 last outputs are known from the first cycle of reset, while ``drain_data`` and
 ``offs_data`` mean nothing while their valid is low.
 
@@ -249,7 +251,7 @@ clocks. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
      - asynchronous
    * - ``scan_in``, ``scan_out``
      - east
-     - 588 ps in ``func``, 4.5 ns in ``shift``
+     - none in ``func``, 4.5 ns in ``shift``
    * - ``scan_en``, ``test_mode``
      - east
      - constant in each mode
