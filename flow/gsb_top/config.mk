@@ -25,6 +25,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_RESULTS)/gsb_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # libraries and corners
