@@ -251,7 +251,7 @@ clocks. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
      - asynchronous
    * - ``scan_in``, ``scan_out``
      - east
-     - none in ``func``, 4.5 ns in ``shift``
+     - 118 ps in ``func``, 4.5 ns in ``shift``
    * - ``scan_en``, ``test_mode``
      - east
      - constant in each mode

@@ -165,6 +165,31 @@ puts "flat_timing: $crossing_count of the $listed_count paths listed cross a blo
 report_checks -path_delay max -fields {slew cap fanout} -digits 4
 report_checks -path_delay min -fields {slew cap fanout} -digits 4
 
+# Insertion delay and skew of the core clock at every register and SRAM clock pin, through
+# both levels, against 595 ps and 100 ps; the clock gates are left out, as their own
+# registers follow them.
+set clock_ok 1
+if {$mode eq "func"} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || abs($late) > 1e6} {
+      fail "no arrival of core_clk at [get_full_name $pin]"
+    }
+    lappend arrivals [list [expr {$late * 1000.0}] [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set insertion [lindex $arrivals end 0]
+  set skew [expr {$insertion - [lindex $arrivals 0 0]}]
+  puts [format "flat_timing: clock core_clk %s insertion %.1f ps skew %.1f ps over %d clock pins, earliest %s, latest %s" \
+    $corner $insertion $skew [llength $arrivals] [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+  if {$insertion > 595.0 || $skew > 100.0} {
+    puts "flat_timing: FAIL clock insertion or skew over 595 ps or 100 ps"
+    set clock_ok 0
+  }
+}
+
 # summary
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -181,7 +206,7 @@ if {!$constrained} {
   puts "flat_timing: FAIL check_setup: [join $warnings { }]"
   exit 1
 }
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || !$clock_ok} {
   exit 1
 }
 exit 0

@@ -19,7 +19,13 @@ sdc = ["flow/sdc/gsb_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/gsb_top.shift.sdc"]
 
-# the scan pins have a budget in shift mode only
+# in functional mode nothing outside reads the scan pins, which keep a tenth of the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.118]
+output_ns = [0.0, 0.118]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
@@ -207,3 +213,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/start_taken_at_once.patch"
 fails = "bench"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]",
+         "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+         "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field in bits 12 to 15 or 17 to 31, and writes to them are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[27]",
+         "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "these bits read 0 in every register, the block identifier included"

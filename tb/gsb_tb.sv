@@ -1364,6 +1364,10 @@ module gsb_tb;
     load_case();
     $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
 
+    // The design's assertions judge registers that start from random values in a netlist
+    // run, so they wait until the reset has passed through every reset register.
+    $assertoff(0, dut);
+
     fork
       forever
         #(period_ns / 2.0) clk = ~clk;
@@ -1387,6 +1391,12 @@ module gsb_tb;
     presetn = 1'b0;
     core_fall_ns[0] = $realtime;
     core_resets = 1;
+    fork
+      begin
+        #(8 * period_ns);
+        $asserton(0, dut);
+      end
+    join_none
     #(61.3 + 0.173 * (seed % 7));
     presetn = 1'b1;
     apb_rise_ns = $realtime;

@@ -65,7 +65,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # scan chains
 # Stitching gives the core domain its chains first, so the last of the top's own chains, scan_in[15] to
 # scan_out[15], holds the APB flops. The chains are read only while shifting, and a slice's chain end
-# already takes half the period inside the slice, so in functional mode the scan pins have no budget outside.
+# already takes half the period inside the slice, so in functional mode the scan pins keep only a tenth of
+# the period outside.
 set apb_chain 15
 set apb_scan_inputs [get_ports "scan_in\[$apb_chain\]"]
 set apb_scan_outputs [get_ports "scan_out\[$apb_chain\]"]
@@ -77,13 +78,13 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
   }
 }
-set_input_delay {*}$core_clock -max 0 $core_scan_inputs
+set_input_delay {*}$core_clock -max 118 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 0 $core_scan_outputs
+set_output_delay {*}$core_clock -max 118 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$apb_clock -max 0 $apb_scan_inputs
+set_input_delay {*}$apb_clock -max 118 $apb_scan_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_scan_inputs
-set_output_delay {*}$apb_clock -max 0 $apb_scan_outputs
+set_output_delay {*}$apb_clock -max 118 $apb_scan_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # asynchronous resets
