@@ -165,20 +165,6 @@ picture:
 # sign-off
 # The project's own sign-off scripts join SIGNOFF_SCRIPTS as they are written, each as a command that exits
 # non-zero on a miss, followed by '|| status=1;'. Every level and script runs even after a miss.
-# Insertion delay and skew from clk through both levels, one corner a session, on the final netlists read
-# flat with each level's parasitics.
-KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) fakeregfile_64x64.lef fakeregfile_128x64.lef)
-SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
-clock_report_flat = mkdir -p $(BUILD)/clock_report && \
-  CLOCK_REPORT_LIBS="$(call kit_libs,$(kit_corner_$(1))) $(macro_libs)" CLOCK_REPORT_LEFS="$(KIT_LEFS)" \
-  CLOCK_REPORT_VERILOG="$(call results,gsb_top)/6_final.v $(call results,gsb_slice)/6_final.v" \
-  CLOCK_REPORT_TOP=gsb_top CLOCK_REPORT_SDC=flow/sdc/gsb_top.func.sdc CLOCK_REPORT_CORNER=$(1) \
-  CLOCK_REPORT_SPEF="$(call results,gsb_top)/6_final.spef \
-  $(foreach slice,$(SLICE_INSTANCES),$(slice)=$(call results,gsb_slice)/6_final.spef)" \
-  openroad -no_init -exit -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/clock_report/$(1).log 2>&1; \
-  status_$(1)=$$?; grep -A8 "^check" $(BUILD)/clock_report/$(1).log; test $$status_$(1) -eq 0
-
 SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check_floorplan.py \
   flow/$(name)/config.mk $(call results,$(name))/3_place.odb || status=1; \
   $(PYTHON) scripts/scan_shift_sim.py --top $(name) --threads $(THREADS) \
@@ -190,8 +176,7 @@ SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check
   $(if $(filter gsb_top,$(name)),--block 'u_slice*=$(call results,gsb_slice)/6_final.odb') || status=1; \
   openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1;) \
   scripts/latency_check.sh --threads $(THREADS) || status=1; \
-  scripts/flat_timing.sh --threads $(THREADS) || status=1; \
-  $(foreach corner,slow fast,{ $(call clock_report_flat,$(corner)); } || status=1;)
+  scripts/flat_timing.sh --threads $(THREADS) || status=1;
 
 signoff: views
 	@status=0; \

@@ -83,3 +83,12 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 5,747
+   * - top routed (gsb_top_final.rst)
+     - 6
+     - GDS, full sign-off
+     - +44.0
+     - 0
+     - -10.6
+     - 0
+     - 0
+     - 4,214

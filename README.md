@@ -9,47 +9,56 @@ as four hardened channel slices (`gsb_slice`) in a row above a band of top
 logic and SRAMs (`gsb_top`), 52 SRAM macros in all. The specification is
 `doc/plan.rst` and the port and register reference is `doc/interface.rst`.
 
-![gsb_top after detailed placement](doc/images/gsb_top.png)
+![gsb_top, routed, with the routed slice inside each slice](doc/images/gsb_top.png)
 
-The design is not signed off. Both levels are placed at full size and the
-slice is routed to GDS; the top's clock tree, routing and GDS and the full
-sign-off of the top are still open (see Status).
+The slice passes sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`). The top is
+routed to GDS and has a full sign-off report, which fails on hold at five scan inputs,
+slew on two test nets, clock slew at 44 APB registers and the static drop (see Status).
+
+The RTL is frozen at commit 9ae44c0. Every later change is in the testbench, the
+constraints, the flow and the checks.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.176 ns, slack >= 0 | slice routed +1.8 ps (sign-off); top placed -2.7 ps with ideal clocks, against the placement target of -59 ps | [slice sign-off](runs/gsb_slice_signoff.rst), layout of f09e180; [top placement](runs/depth6.rst), e2ff107 |
-| hold at FF | slack >= 0 | slice routed +11.8 ps (sign-off); top not routed | slice sign-off, f09e180 |
-| insertion delay through both levels | <= 595 ps | slice alone 201.4 ps at SS (sign-off); top trunk tried on a copy, 588.5 ps with a stand-in slice latency, not yet the top's tree step | slice sign-off; [top trunk](runs/gsb_top_cts.rst) |
-| clock skew through both levels | <= 100 ps | slice alone 17.1 ps (sign-off); top trunk try 38.7 ps | as above |
-| sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | bench, e2ff107 |
+| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +8.1 ps, top +44.0 ps (sign-off); flat +8.1 ps | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst), e2457d7 |
+| hold at FF | slack >= 0 | slice +12.3 ps; top -10.6 ps (miss, five scan-input paths); flat -4.1 ps (miss, 14 paths into slice 2) | as above |
+| insertion delay through both levels | <= 595 ps | 506.0 ps at SS, 347.5 ps at FF, 19,571 register and SRAM clock pins | `scripts/flat_timing.sh`, e2457d7 |
+| clock skew through both levels | <= 100 ps | 39.7 ps at SS, 55.2 ps at FF | as above |
+| sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | bench, e2457d7 |
 | update latency to bank or entry | <= 8 cycles | entry at the end of cycle 6, bank write in cycle 7, over 11,552 updates | `scripts/latency_check.sh`, f90b63b |
-| cells per slice | about 28,000 | 41,191 after synthesis (miss, see below) | slice synthesis, e2ff107 |
-| cells at the top | about 17,000 | 21,173 after synthesis (miss) | top synthesis, e2ff107 |
-| SLVT share | <= 32% of cells | routed slice 18.6%; whole placed block 18.9% | `scripts/vt_share.py`, f90b63b |
+| cells per slice | about 28,000 | 41,179 after synthesis, 45,831 placed (miss, see below) | slice sign-off |
+| cells at the top | about 17,000 | 19,546 after synthesis, 30,213 placed (miss) | top sign-off |
+| SLVT share | <= 32% of cells | slice 18.61%, whole block 17.47% | `scripts/vt_share.py`, routed |
 | slice utilization at the start | 54% | 53.89% | `scripts/check_floorplan.py`, e2ff107 |
-| outline | 2:1, channels <= 12 um | 416.88 x 208.44 um, channels 9.68 to 10.45 um | `scripts/check_floorplan.py`, e2ff107 |
-| scan chains | <= 350 flops, one domain each | slice 16 of at most 259; top 15 of at most 289 and one APB chain of 83 | `scripts/scan_shift_sim.py` on the placed databases |
-| static IR drop | <= 2.5% a rail (1.0% slice, 1.5% top) | slice 0.63% (estimate: each SRAM at 1.8 mW); top not routed | slice sign-off |
-| reserved tracks and trunk layers | reports from the routed database | not written yet | open |
-| sign-off | SIGNOFF PASS at every level | slice: every layout, timing, equivalence and deck check passed in its first routed run; gatesim, unread inputs and scan-port buffers failed and are fixed, the last shown only after a rebuild; top: placed only | [slice sign-off](runs/gsb_slice_signoff.rst), CI |
+| outline | 2:1, channels <= 12 um | 416.88 x 208.44 um (86,894 um2), channels 9.68 to 10.45 um | `scripts/check_floorplan.py` |
+| scan chains | <= 350 flops, one domain each | slice 16 chains of 225 to 238; block 80 chains of 83 to 290, all flushed | `scripts/scan_shift_sim.py`, routed |
+| static IR drop | <= 1.0% slice, 1.5% top | slice 0.63%; top 10.29% (miss, see Status) | sign-off (each SRAM at an estimated 1.8 mW) |
+| trunk layers | M5-M6 slice, M6-M7 top | 29.5 um of 3,669 um off its layers in the slice, 30.2 um of 6,398 um at the top (miss) | `scripts/route_rules.py` |
+| reserved tracks | no shape of the level on them | clean at both levels (449 M6 tracks, 1,629 M7 tracks) | `scripts/route_rules.py` |
+| DRC, LVS | clean | clean at both levels | sign-off |
+| sign-off | SIGNOFF PASS at every level | slice PASS; top FAIL (hold, electrical, clocks, ir) | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst) |
 
 The cell estimates are missed because the nineteen FP32 arithmetic units of a
-slice hold 32,897 of its 41,179 standard cells. `COALESCE_DEPTH` is set to 6,
-the depth in the accepted range nearest the estimate and the smallest that the
-pipeline allows; depth 8 gave 42,073 cells.
+slice hold 32,897 of its standard cells after synthesis. `COALESCE_DEPTH` is set
+to 6, the depth in the accepted range nearest the estimate and the smallest that
+the pipeline allows; depth 8 gave 42,073 cells. Hold repair adds about 7,800
+buffers at the top, nearly all on scan inputs.
 
 ## Status
 
-Open, in `signoff/pending` with its reason: the top's clock tree, routing, GDS,
-parasitics and every check that reads them; the slice's scan-port buffers until
-a rebuilt slice shows them; the recorded sign-off figures; the two rule
-reports on the routed databases; flat timing across the levels; and RTL
-freeze. The project's own netlist checks (`scripts/scan_shift_sim.py`,
-`scripts/xcheck_reset.sh`, `scripts/check_floorplan.py`,
-`scripts/clock_report.tcl`) run on placed databases today and join
-`make signoff` on the final ones.
+Open, in `signoff/pending` with its figure and cause:
+
+- Top hold at five scan inputs, slew on `test_mode` and the scan enable, and clock
+  slew at the APB read-data registers. The fixes are in the tree step and need a new
+  top layout.
+- Top static drop. Sign-off feeds each slice's current into the middle of its M5 pin
+  straps, where the drop reaches 10.3%; the top's own cells read at most 1.23% and the
+  band's SRAMs 2.6%, which is a real miss of the top grid.
+- Flat hold of -4.1 ps on paths from the top's tile-load registers into slice 2.
+- Trunk wiring off its layers for short track changes at both levels.
+- The cell estimates, which the locked cell limits (twice the estimates) do not show.
 
 ## Tools
 
@@ -68,7 +77,7 @@ machine lacks.
 | `make model` | the bank-pipeline Murphi model and its faulty variants (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | both levels through detailed placement |
-| `make signoff` | every level to GDS, sign-off and the project's own checks |
+| `make signoff` | every level to GDS, sign-off and the project's own checks (floorplan, scan shift, four-state reset, SLVT share, routing rules, latency, and flat timing with insertion delay and skew) |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views` |
 | `make picture` | the layout pictures in `doc/images` |
 
