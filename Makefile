@@ -166,7 +166,7 @@ picture:
 # The project's own sign-off scripts join SIGNOFF_SCRIPTS as they are written, each as a command that exits
 # non-zero on a miss, followed by '|| status=1;'. Every level and script runs even after a miss.
 SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check_floorplan.py \
-  flow/$(name)/config.mk $(call results,$(name))/3_place.odb || status=1; \
+  flow/$(name)/config.mk $(call results,$(name))/6_final.odb || status=1; \
   $(PYTHON) scripts/scan_shift_sim.py --top $(name) --threads $(THREADS) \
   $(if $(filter gsb_top,$(name)),--exempt scripts/scan_exempt.txt) $(call results,$(name))/6_final.odb \
   $(if $(filter gsb_top,$(name)),$(call results,gsb_slice)/6_final.odb) || status=1; \
