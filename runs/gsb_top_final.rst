@@ -17,7 +17,12 @@ Detailed routing took 59 minutes on 8 threads and went from 7,627 markers to 798
 Sign-off
 --------
 
-``signoff run signoff/gsb_top.toml -j 8`` on this layout (the report's figures):
+``signoff run signoff/gsb_top.toml -j 8`` on this layout gave the figures below. Three
+failures needed no new layout and were fixed in the constraints, the sign-off
+configuration and the testbench. A second full run on the same layout
+(``signoff run signoff/gsb_top.toml -j 5``) ended in ``SIGNOFF OPEN gsb_top: 26 passed;
+open: ir, slack, clocks, electrical, record``, every open item standing in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -44,19 +49,65 @@ Sign-off
      - fail
      - 10.29% VDD, 9.07% VSS at the slices; the top's own cells 1.23%, the band SRAMs 2.6%
    * - gatesim
-     - fail, fixed
+     - fail, then pass
      - the slices' RTL assertions judged random start values before the reset reached
-       them; the testbench now keeps assertions off until then (24 of 24 in a rerun)
+       them; the testbench now keeps assertions off until then (24 of 24)
    * - structure
-     - fail, fixed
+     - fail, then pass
      - 19 reserved APB write-data bits unread and 8 read-data bits constant, now listed
    * - sdc
-     - fail, fixed
+     - fail, then pass
      - the functional scan budget of 0 was refused; the scan pins keep 118 ps outside
    * - DRC, LVS, routing, placement, macros, grid, equivalence, crossings, power,
        corners, mutants, faults, levels
      - pass
      - power 419.9 mW in the workload, each slice at its own run's 96.5 mW
+
+Worst slack of the second run by mode and corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - hold, flat
+   * - func
+     - SS
+     - +44.0
+     - -9.4
+     - +2.2
+   * - func
+     - TT
+     - +228.6
+     - -7.9
+     - not run
+   * - func
+     - FF
+     - +281.4
+     - -10.6
+     - -4.1
+   * - shift
+     - SS
+     - +4,805.0
+     - -9.4
+     - +2.2
+   * - shift
+     - TT
+     - +4,912.2
+     - -7.9
+     - not run
+   * - shift
+     - FF
+     - +4,974.4
+     - -10.6
+     - -4.1
+
+Sign-off, with the slices as their timing views, gave a mean clock latency of 444.6 ps
+at SS and a skew of 33.8 ps at the top's registers, no DRC marker beyond the 67,076
+stock ones, no router marker, 264,750 um of signal wire, and LVS clean.
 
 The hold misses come from the port budget, which counts from the mean clock arrival.
 The first flop of chain 1 is clocked 45 ps after the reference register at FF, and the
