@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
+# The flow's results repeat exactly only at one thread count, the one that the routed levels were built with.
+FLOW_THREADS := 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
@@ -50,7 +52,7 @@ cases:
 # Each stage keeps the sums of its inputs' contents and reruns only when they change. ORFS itself goes by
 # file dates, so a stage calls the do- targets, which check nothing.
 orfs = env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(THREADS) $(2)
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(FLOW_THREADS) $(2)
 
 flow_inputs = flow/$(1)/config.mk $(wildcard flow/sdc/$(1).*.sdc) $(FLOW_SCRIPTS) $(if $(filter gsb_top,$(1)),$(SLICE_VIEWS))
 after = $(addprefix $(call results,$(1))/,$(2)) $(call flow_inputs,$(1))
