@@ -1,5 +1,5 @@
-Top to GDS and its first full sign-off
-======================================
+Top to GDS and its full sign-off
+================================
 
 The top was built from synthesis to GDS on the routed slice's views, with the drain
 queue and the scan-pin constraints of this pass and the trunk script as its tree step
@@ -129,8 +129,88 @@ for ``repair_design`` after the tree, 30 ps more hold margin on the top's own sc
 and the outputs of the APB clock gates listed for the tree builder. The band's grid and
 feed need a second look for the SRAMs' 2.6%.
 
+Tree step fixes
+---------------
+
+The tree step was then changed as above and the top was built again from its placed
+database (``do-cts do-route do-finish do-gds`` at 8 threads, on a copy of the build
+folder, whose results then replaced the first ones). The placed database is the first
+build's, placed while the functional scan budget was still 0; a build from synthesis
+reads the 118 ps of the committed SDC. After the tree, ``repair_design``
+with ``test_mode`` and the scan enable freed inserted 46 buffers on 25 nets, and the
+hold repair put 7,868 buffers in with the 30 ps margin on the top's own scan inputs.
+The APB clock now has 16 trunk nets, the read-data gate's output among them. Detailed
+routing ended with no marker.
+
+``signoff run signoff/gsb_top.toml -j 10`` on the new layout: 26 checks passed, and
+slack and clocks failed only because their pending rows were still in place, which a
+run of those two checks alone then confirmed. Open: electrical, ir and record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20 20
+
+   * - mode
+     - corner
+     - setup, first
+     - hold, first
+     - setup, second
+     - hold, second
+   * - func
+     - SS
+     - +44.0
+     - -9.4
+     - +31.6
+     - +31.1
+   * - func
+     - TT
+     - +228.6
+     - -7.9
+     - +220.3
+     - +19.2
+   * - func
+     - FF
+     - +281.4
+     - -10.6
+     - +287.5
+     - +4.0
+   * - shift
+     - SS
+     - +4,805.0
+     - -9.4
+     - +4,791.3
+     - +31.1
+   * - shift
+     - TT
+     - +4,912.2
+     - -7.9
+     - +4,906.1
+     - +19.2
+   * - shift
+     - FF
+     - +4,974.4
+     - -10.6
+     - +4,969.4
+     - +4.0
+
+Figures in ps. The second layout's clock slew is 45.8 ps at TT (limit 60), its mean
+clock latency 443.5 ps at SS and skew 34.8 ps, with no DRC marker beyond the 67,142 stock
+ones. Slew is still over the limit on 21 pins at SS (worst 0.54 ns on the dispatch's
+inverters that drive the update lanes to the slices, and on placement buffers of long
+band nets), which the repair after global route met on its estimates. The static drop
+is unchanged at 10.29% (VDD) and 9.07% (VSS), with the top's own cells at 1.23% and
+1.46% and the band SRAMs at 2.60% and 3.40%.
+
+Flat timing of the second layout: setup +8.1 ps at SS and +307.2 ps at FF in
+functional mode, hold +31.1 ps at SS and -7.4 ps at FF on 117 paths from the top's
+tile-load registers into slice 2, which the top's view of the slice passes. Insertion
+delay and skew through both levels: 506.0 ps and 43.3 ps at SS, 347.6 ps and 58.5 ps at
+FF.
+
 Project checks
 --------------
+
+On the second layout:
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +219,18 @@ Project checks
    * - script
      - result on the routed levels
    * - ``scripts/route_rules.py gsb_top``
-     - reserved M7 tracks clean (1,629 tracks, 29,906 shapes, 28,278 of them supply
-       vias); 30.2 um of 6,398 um of trunk wiring off M6-M7 on 46 of 706 trunk nets
-       (fail); the APB clock's 8 trunk nets are all on M6-M7
+     - reserved M7 tracks clean (1,629 tracks, 29,918 shapes, 28,278 of them supply
+       vias); 23.1 um of 6,435 um of trunk wiring off M6-M7 on 44 of 706 trunk nets and
+       0.6 um on 1 of the APB clock's 16 (fail)
    * - ``scripts/scan_shift_sim.py``
      - pass, 80 chains, 19,600 of 19,604 flops, 4 exempted, lengths 83 to 290
    * - ``scripts/xcheck_reset.sh``
      - pass
    * - ``scripts/vt_share.py``
-     - pass, SLVT 17.47% of the whole block (30,213 top cells and four slices)
+     - pass, SLVT 17.46% of the whole block (30,184 top cells and four slices)
    * - ``scripts/flat_timing.sh``
-     - fail: setup +8.1 ps at SS, hold -4.1 ps at FF on 14 paths from the top's
-       tile-load registers into slice 2; insertion 506.0 ps and skew 39.7 ps at SS,
-       347.5 ps and 55.2 ps at FF over 19,571 clock pins (pass)
+     - fail: hold -7.4 ps at FF (first layout -4.1 ps on 14 paths); insertion and skew
+       pass
 
 Not checked: the flat run in shift mode at FF has the same hold miss, and the flat
 script also fails on check_setup warnings for ``rst_n`` and ``presetn``, which sign-off

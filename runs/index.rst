@@ -92,3 +92,12 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 4,214
+   * - top, tree step fixed (gsb_top_final.rst)
+     - 6
+     - GDS, full sign-off
+     - +31.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 4,219

@@ -413,13 +413,22 @@ if {![info exists ::cts_branch_nets]} {
   utl::info FLW 956 [format "clock trunk: %d nets, %d blocks at %s ps of latency" [llength $trunk_nets] \
     [llength $::cts_block_roots] [join [lsort -unique [lmap entry $::cts_block_roots {lindex $entry 1}]] ", "]]
 
-  # The other clocks get the stock tree from their ports.
+  # The other clocks get the stock tree from their ports, and so do the outputs of their
+  # clock gates, which the tree builder leaves unbuffered unless they are listed.
   foreach other [all_clocks] {
     if {$other eq $clock} continue
     foreach source [get_property $other sources] {
       set bterm [$block findBTerm [get_full_name $source]]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        lappend ::cts_branch_nets [[$bterm getNet] getName]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+      lappend ::cts_branch_nets [[$bterm getNet] getName]
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set gated [[$inst findITerm GCLK] getNet]
+          if {$gated ne "NULL"} {
+            lappend ::cts_branch_nets [$gated getName]
+          }
+        }
       }
     }
   }
@@ -659,6 +668,27 @@ estimate_parasitics -placement
 if {[env_var_equals CTS_SNAPSHOTS 1]} {
   save_progress 4_1_balanced
 }
+
+# The functional SDC holds scan_en and test_mode by case analysis, which keeps repair_design
+# off their nets. The clock gates cloned for the tree lengthen the scan enable, and test mode
+# crosses the die to the reset synchronizers. The scan enable stays free from here on, as in
+# placement, so that shift paths get hold repair. Test mode is freed for repair_design alone,
+# since it opens reset paths that are false in both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow's wire estimates put the first flops of the top's own chains up to 25 ps nearer
+# the mean clock arrival than the extracted layout does, so their scan inputs are
+# repaired with 30 ps more hold margin, which the later stages keep.
+set own_scan_inputs {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  if {$chain != $::apb_chain} {
+    lappend own_scan_inputs [get_ports "scan_in\[$chain\]"]
+  }
+}
+set_input_delay {*}[at_mean_arrival core_clk] -min -30 $own_scan_inputs
+
 puts "timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

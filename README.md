@@ -12,9 +12,8 @@ logic and SRAMs (`gsb_top`), 52 SRAM macros in all. The specification is
 ![gsb_top, routed, with the routed slice inside each slice](doc/images/gsb_top.png)
 
 The slice passes sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`). The top is
-routed to GDS and has a full sign-off report (SIGNOFF OPEN, 26 checks passed), open on
-hold at five scan inputs, slew on two test nets, clock slew at 44 APB registers and the
-static drop (see Status).
+routed to GDS and has a full sign-off report with 28 checks passing, open on slew at 21
+pins and on the static drop (see Status).
 
 The RTL is frozen at commit 9ae44c0. Every later change is in the testbench, the
 constraints, the flow and the checks.
@@ -23,23 +22,23 @@ constraints, the flow and the checks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +8.1 ps, top +44.0 ps (sign-off); flat +8.1 ps | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst), e2457d7 |
-| hold at FF | slack >= 0 | slice +12.3 ps; top -10.6 ps (miss, five scan-input paths); flat -4.1 ps (miss, 14 paths into slice 2) | as above |
-| insertion delay through both levels | <= 595 ps | 506.0 ps at SS, 347.5 ps at FF, 19,571 register and SRAM clock pins | `scripts/flat_timing.sh`, e2457d7 |
-| clock skew through both levels | <= 100 ps | 39.7 ps at SS, 55.2 ps at FF | as above |
+| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +8.1 ps, top +31.6 ps (sign-off); flat +8.1 ps | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst), e2457d7 |
+| hold at FF | slack >= 0 | slice +12.3 ps, top +4.0 ps (sign-off); flat -7.4 ps (miss, 117 paths into slice 2) | as above |
+| insertion delay through both levels | <= 595 ps | 506.0 ps at SS, 347.6 ps at FF, 19,571 register and SRAM clock pins | `scripts/flat_timing.sh` |
+| clock skew through both levels | <= 100 ps | 43.3 ps at SS, 58.5 ps at FF | as above |
 | sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | bench, e2457d7 |
 | update latency to bank or entry | <= 8 cycles | entry at the end of cycle 6, bank write in cycle 7, over 11,552 updates | `scripts/latency_check.sh`, f90b63b |
 | cells per slice | about 28,000 | 41,179 after synthesis, 45,831 placed (miss, see below) | slice sign-off |
-| cells at the top | about 17,000 | 19,546 after synthesis, 30,213 placed (miss) | top sign-off |
-| SLVT share | <= 32% of cells | slice 18.61%, whole block 17.47% | `scripts/vt_share.py`, routed |
+| cells at the top | about 17,000 | 19,546 after synthesis, 30,184 placed (miss) | top sign-off |
+| SLVT share | <= 32% of cells | slice 18.61%, whole block 17.46% | `scripts/vt_share.py`, routed |
 | slice utilization at the start | 54% | 53.89% | `scripts/check_floorplan.py`, e2ff107 |
 | outline | 2:1, channels <= 12 um | 416.88 x 208.44 um (86,894 um2), channels 9.68 to 10.45 um | `scripts/check_floorplan.py` |
 | scan chains | <= 350 flops, one domain each | slice 16 chains of 225 to 238; block 80 chains of 83 to 290, all flushed | `scripts/scan_shift_sim.py`, routed |
 | static IR drop | <= 1.0% slice, 1.5% top | slice 0.63%; top 10.29% (miss, see Status) | sign-off (each SRAM at an estimated 1.8 mW) |
-| trunk layers | M5-M6 slice, M6-M7 top | 29.5 um of 3,669 um off its layers in the slice, 30.2 um of 6,398 um at the top (miss) | `scripts/route_rules.py` |
+| trunk layers | M5-M6 slice, M6-M7 top | 29.5 um of 3,669 um off its layers in the slice, 23.7 um of 6,550 um at the top (miss) | `scripts/route_rules.py` |
 | reserved tracks | no shape of the level on them | clean at both levels (449 M6 tracks, 1,629 M7 tracks) | `scripts/route_rules.py` |
 | DRC, LVS | clean | clean at both levels | sign-off |
-| sign-off | SIGNOFF PASS at every level | slice PASS; top OPEN, 26 checks passed, hold, electrical, clocks and ir open | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst) |
+| sign-off | SIGNOFF PASS at every level | slice PASS; top open on electrical and ir, 28 checks passed | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst) |
 
 The cell estimates are missed because the nineteen FP32 arithmetic units of a
 slice hold 32,897 of its standard cells after synthesis. `COALESCE_DEPTH` is set
@@ -51,13 +50,14 @@ buffers at the top, nearly all on scan inputs.
 
 Open, in `signoff/pending` with its figure and cause:
 
-- Top hold at five scan inputs, slew on `test_mode` and the scan enable, and clock
-  slew at the APB read-data registers. The fixes are in the tree step and need a new
-  top layout.
+- Top slew over the limit at 21 pins (worst 0.54 ns against 0.32 ns), on the
+  dispatch's drivers of the update lanes and on long band nets, which the repair
+  after global route met only on its estimates.
 - Top static drop. Sign-off feeds each slice's current into the middle of its M5 pin
-  straps, where the drop reaches 10.3%; the top's own cells read at most 1.23% and the
-  band's SRAMs 2.6%, which is a real miss of the top grid.
-- Flat hold of -4.1 ps on paths from the top's tile-load registers into slice 2.
+  straps, where the drop reaches 10.3%; the top's own cells read at most 1.46% and the
+  band's SRAMs 3.40%, which is a real miss of the top grid.
+- Flat hold of -7.4 ps on paths from the top's tile-load registers into slice 2, which
+  the top's view of the slice passes.
 - Trunk wiring off its layers for short track changes at both levels.
 - The cell estimates, which the locked cell limits (twice the estimates) do not show.
 
