@@ -69,7 +69,7 @@ done
 
 out=${out:-$root/build/flat_timing/$level}
 mkdir -p "$out/liberty" || fail "cannot write $out"
-rm -f "$out"/*.log "$out"/*.memory "$out"/liberty/*.lib
+rm -f "$out"/*.log "$out"/*.memory "$out"/*.unconstrained "$out"/*.timed "$out"/liberty/*.lib
 
 # libraries
 # The releases are those that the platform's corner lists name. The kit also holds a later
@@ -107,6 +107,7 @@ corner_libs() {
 # sessions
 summary_pattern="^flat_timing: $level [a-z]+ [A-Z]+ setup [-+][0-9.]+ ns tns -?[0-9.]+ ns hold [-+][0-9.]+ ns tns -?[0-9.]+ ns$"
 rows=()
+declare -A row_of
 failed=0
 for corner in $corners; do
   libs=$(corner_libs "$corner") || fail "no libraries for $corner"
@@ -117,7 +118,7 @@ for corner in $corners; do
     if [ -s "$sdc" ]; then
       FLAT_TIMING_LEVEL=$level FLAT_TIMING_MODE=$mode FLAT_TIMING_CORNER=$corner FLAT_TIMING_LIBS=$libs \
         FLAT_TIMING_NETLISTS=$netlists FLAT_TIMING_SPEF=$spef FLAT_TIMING_BLOCK=$block \
-        FLAT_TIMING_BLOCK_SPEF=$slice_spef FLAT_TIMING_SDC=$sdc \
+        FLAT_TIMING_BLOCK_SPEF=$slice_spef FLAT_TIMING_SDC=$sdc FLAT_TIMING_OUT=$out \
         /usr/bin/time -f %M -o "$out/$mode.$corner.memory" \
         timeout --kill-after=30 "$limit" sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
         > "$log" 2>&1
@@ -150,10 +151,35 @@ for corner in $corners; do
 
     grep -E '^(flat_timing: |  [-+][0-9]|Error)' "$log"
     [ -n "$summary" ] || echo "flat_timing: $level $mode $corner $result (see $log)"
+    row_of[$mode.$corner]=${#rows[@]}
     rows+=("$(printf '%-10s %-6s %-6s %9s %9s %9s %9s %6s %7s  %s' "$level" "$mode" "$corner" \
       "$setup" "$setup_tns" "$hold" "$hold_tns" "$seconds" "$memory" "$result")")
   done
 done
+
+# An endpoint that one mode leaves unconstrained passes only if another mode that was run
+# times it, as at sign-off.
+timed=$out/timed.all
+cat "$out"/*.timed 2>/dev/null | LC_ALL=C sort -u > "$timed"
+for list in "$out"/*.unconstrained; do
+  [ -s "$list" ] || continue
+  session=$(basename "$list" .unconstrained)
+  missing=$(LC_ALL=C sort -u "$list" | LC_ALL=C comm -23 - "$timed")
+  if [ -n "$missing" ]; then
+    echo "flat_timing: FAIL $(wc -l <<< "$missing") endpoints unconstrained in $session and timed in no mode run:"
+    sed 's/^/  /' <<< "$missing" | head -n 20
+    index=${row_of[$session]}
+    if [[ ${rows[index]} == *"  pass" ]]; then
+      rows[index]="${rows[index]%  pass}  unconstrained endpoints"
+    else
+      rows[index]+=", unconstrained endpoints"
+    fi
+    failed=1
+  else
+    echo "flat_timing: the $(sort -u "$list" | wc -l) endpoints unconstrained in $session are timed in another mode"
+  fi
+done
+rm -f "$timed"
 
 # table
 echo

@@ -88,14 +88,128 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_TIMING_SDC)
 set_cmd_units -time ns
 
-# Unclocked registers and unconstrained endpoints fail the session, since no slack covers
-# them.
-sta::redirect_string_begin
-check_setup -verbose
-set setup_report [string trim [sta::redirect_string_end]]
-set constrained [expr {$setup_report eq ""}]
-if {!$constrained} {
-  puts $setup_report
+# Sign-off times every real clock propagated, on chip variation, with recovery, removal and
+# clock gating checks.
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# constraint checks
+# Every class of check_setup is read, and judged as sign-off judges it. An input or output
+# without a port delay passes where an exception such as set_max_delay times its paths, and
+# a pin that case analysis holds passes. An endpoint that this mode leaves unconstrained is
+# written out, and the shell fails it unless another mode times it.
+proc constant {pin} {
+  expr {[sta::pin_sim_logic_value $pin] in {0 1}}
+}
+
+# a constant pin, or a data pin whose checks all wait on a constant clock pin
+proc idle {pin} {
+  if {[constant $pin]} {
+    return 1
+  }
+  set held {}
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      lappend held [constant [$edge from_pin]]
+    }
+  }
+  $edges finish
+  expr {[llength $held] && 0 ni $held}
+}
+
+proc has_paths {option pin} {
+  expr {[llength [find_timing_paths -path_delay min_max $option $pin]] > 0}
+}
+
+set problems {}
+set accepted {}
+set open_ends {}
+foreach {kind flags} {input_delay {1 0 0 0 0 0 0} output_delay {0 1 0 0 0 0 0}
+    multiple_clocks {0 0 1 0 0 0 0} no_clock {0 0 0 1 0 0 0} endpoints {0 0 0 0 1 0 0}
+    loops {0 0 0 0 0 1 0} generated_clocks {0 0 0 0 0 0 1}} {
+  foreach finding [sta::check_timing_cmd {*}$flags] {
+    puts "flat_timing: check_setup [lindex $finding 0]"
+    if {$kind eq "loops"} {
+      # The timer cuts each loop at an arc of its own choice, which only set_disable_timing or
+      # a constant may stand for.
+      set cuts 0
+      foreach edge [sta::disabled_edges] {
+        if {![$edge is_disabled_loop]} continue
+        incr cuts
+        if {[$edge is_disabled_constraint] || [$edge is_disabled_constant]} continue
+        lappend problems "loop cut at [get_full_name [$edge from_pin]] to [get_full_name [$edge to_pin]]"
+      }
+      if {!$cuts} {
+        lappend problems "a loop that the timer does not place"
+      }
+      continue
+    }
+    foreach name [lrange $finding 1 end] {
+      if {[regexp {^[-|]|^$} $name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        lappend problems "$kind $name, which is not found"
+        continue
+      }
+      switch $kind {
+        input_delay {
+          set exempt [expr {[constant $pin] || [has_paths -from $pin]}]
+        }
+        output_delay {
+          set exempt [expr {[constant $pin] || [has_paths -to $pin]}]
+        }
+        no_clock {
+          set exempt [idle $pin]
+        }
+        endpoints {
+          set exempt [idle $pin]
+          if {!$exempt} {
+            lappend open_ends $name
+            continue
+          }
+        }
+        default {
+          set exempt 0
+        }
+      }
+      if {$exempt} {
+        lappend accepted "$kind $name"
+      } else {
+        lappend problems "$kind $name"
+      }
+    }
+  }
+}
+foreach item $accepted {
+  puts "flat_timing: accepted $item, held constant or timed by an exception"
+}
+foreach item [lrange $problems 0 19] {
+  puts "flat_timing: unconstrained $item"
+}
+
+# Endpoints that this mode leaves unconstrained, and every endpoint that it times, for the
+# shell to compare across modes.
+set lists $::env(FLAT_TIMING_OUT)/$mode.$corner
+set file [open $lists.unconstrained w]
+foreach name $open_ends {
+  puts $file $name
+}
+close $file
+set file [open $lists.timed w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+  puts $file [get_full_name [$path_end pin]]
+}
+close $file
+if {[llength $open_ends]} {
+  puts "flat_timing: [llength $open_ends] endpoints unconstrained in $mode, the first [lindex $open_ends 0]"
 }
 
 # The owner of a pin is the block instance that holds it, or the level itself.
@@ -198,12 +312,8 @@ if {abs($setup) > 1e6 || abs($hold) > 1e6} {
 }
 puts [format "flat_timing: %s %s %s setup %+.4f ns tns %.4f ns hold %+.4f ns tns %.4f ns" \
   $level $mode $corner $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
-if {!$constrained} {
-  set warnings [lmap line [split $setup_report "\n"] {
-    if {![regexp {^Warning: (.*)$} $line -> text]} continue
-    set text
-  }]
-  puts "flat_timing: FAIL check_setup: [join $warnings { }]"
+if {[llength $problems]} {
+  puts "flat_timing: FAIL check_setup: [llength $problems] unconstrained, the first [lindex $problems 0]"
   exit 1
 }
 if {$setup < 0 || $hold < 0 || !$clock_ok} {

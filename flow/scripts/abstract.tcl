@@ -27,8 +27,68 @@ if {[file exists $results/$stem.spef]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $results/$::env(DESIGN_NAME)_$corner.lib
+set model $results/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $model
+
+# write_timing_model sets every derate aside, and the top derates no check arc, so the setup
+# and hold arcs would leave out the slice's 5% OCV (10 ps of hold at FF on act_data). Each
+# input's checks are measured again under the SDC's derates, from the port's arrival as the
+# model counts them, and written over the model's.
+set required {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach end [find_timing_paths -${edge}_from $port -path_delay min_max \
+        -group_path_count 100000000 -endpoint_path_count 1] {
+      set role [$end check_role]
+      if {$role ni {setup hold} || [$end is_path_delay]} continue
+      set points [get_property $end points]
+      set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      set clock [sta::time_sta_ui [$end target_clk_delay]]
+      set margin [sta::time_sta_ui [$end margin]]
+      set value [expr {$role eq "hold" ? $clock - $data + $margin : $data - $clock + $margin}]
+      set key [list $name ${role}_rising $edge]
+      if {![dict exists $required $key] || $value > [dict get $required $key]} {
+        dict set required $key $value
+      }
+    }
+  }
+}
+
+set file [open $model r]
+set lines [split [read $file] "\n"]
+close $file
+set pin ""
+set type ""
+set edge ""
+set replaced 0
+set shift 0.0
+set out {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {[regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head old tail]
+            && [regexp {^(setup|hold)_} $type]} {
+    if {![string match *_rising $type]} {
+      utl::error FLW 962 "abstract: $pin has a $type check, which the derated arcs do not cover"
+    }
+    set key [list $pin $type $edge]
+    if {![dict exists $required $key]} {
+      utl::error FLW 963 "abstract: no derated $type path from $pin ($edge)"
+    }
+    set new [dict get $required $key]
+    set shift [expr {max($shift, $new - $old)}]
+    set line [format {%s%.5f%s} $head $new $tail]
+    incr replaced
+  }
+  lappend out $line
+}
+set file [open $model w]
+puts -nonewline $file [join $out "\n"]
+close $file
+utl::info FLW 961 [format "abstract: %d setup and hold arcs derated, the largest by %+.2f ps" $replaced $shift]
 if {$corner ne "slow"} {
   exit
 }
