@@ -9,8 +9,6 @@ BUILD := build
 LEVELS := gsb_slice gsb_top
 RTL := rtl/gsb_pkg.sv $(filter-out rtl/gsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_MODELS := $(sort $(wildcard rtl/model/*.v))
-# the abstract script serves only the abstract stage, which names it itself
-FLOW_SCRIPTS := $(filter-out flow/scripts/abstract.tcl,$(sort $(wildcard flow/scripts/*)))
 CORNERS := slow typical fast
 
 comma := ,
@@ -49,19 +47,20 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 # implementation
-# Each stage keeps the sums of its inputs' contents and reruns only when they change. ORFS itself goes by
-# file dates, so a stage calls the do- targets, which check nothing.
+# Each stage keeps the sums of what it reads (scripts/stage_sum.sh: its part of the configuration, the flow
+# scripts that part names, the results before it) and reruns only when they change. ORFS itself goes by file
+# dates, so a stage calls the do- targets, which check nothing.
 orfs = env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(FLOW_THREADS) $(2)
 
-flow_inputs = flow/$(1)/config.mk $(wildcard flow/sdc/$(1).*.sdc) $(FLOW_SCRIPTS) $(if $(filter gsb_top,$(1)),$(SLICE_VIEWS))
-after = $(addprefix $(call results,$(1))/,$(2)) $(call flow_inputs,$(1))
+after = $(addprefix $(call results,$(1))/,$(2))
+func_sdc = flow/sdc/$(1).func.sdc
 
 # the slice's synthesis reads only the modules that its configuration names
 level_rtl_gsb_slice = $(foreach file,$(RTL),$(if $(shell grep -qw $(basename $(notdir $(file))) \
   flow/gsb_slice/config.mk && echo 1),$(file)))
 level_rtl_gsb_top = $(RTL)
-synth_inputs = $(level_rtl_$(1)) $(call flow_inputs,$(1))
+synth_inputs = $(level_rtl_$(1)) $(call func_sdc,$(1)) $(if $(filter gsb_top,$(1)),$(SLICE_VIEWS))
 synth_run = $(call orfs,$(1),clean_synth) && $(call orfs,$(1),synth)
 floorplan_run = $(call orfs,$(1),do-floorplan)
 global_place_run = $(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -86,6 +85,8 @@ abstract_run = $(foreach corner,$(CORNERS),$(call orfs,$(1),run RUN_SCRIPT=$(CUR
 # The slice hands over the abstract that the top was built on. The top's timing models are written one corner
 # a session, since with several loaded the fast model takes the slow clock-to-output, and each mode's SDC is
 # written in a session of its own, since OpenSTA can't replace a port delay that has a reference pin.
+# ASAP7 has one set of extraction rules, so a level has one SPEF, which serves every corner.
+VIEWS ?= $(BUILD)/views
 # the kit holds a second release of one FF library, which the platform does not use
 kit_libs = $(filter-out %_250407.lib.gz,$(foreach part,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part)_$(vt)_$(1)_nldm_*.lib*))))
@@ -95,25 +96,38 @@ kit_corner_typical := TT
 kit_corner_fast := FF
 
 # $(1) level, $(2) corner, $(3) mode, or nothing for the corner's timing model
-view_session = VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_OUT=$(BUILD)/views/$(1) \
+view_log = $(VIEWS)/logs/$(1).$(2)$(if $(3),.$(3)).log
+view_session = { VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_OUT=$(VIEWS)/$(1) \
   VIEW_ODB=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
   VIEW_LIBS="$(call kit_libs,$(kit_corner_$(2))) $(macro_libs) $(if $(filter gsb_top,$(1)),$(call results,gsb_slice)/gsb_slice_$(2).lib)" \
-  openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl > $(BUILD)/views/$(1)/$(2)$(if $(3),.$(3)).log 2>&1
+  openroad -no_init -exit -threads $(THREADS) scripts/write_views.tcl > $(view_log) 2>&1 \
+  || { tail -n 5 $(view_log); false; }; }
 
-view_models_gsb_slice = cp $(SLICE_VIEWS) $(BUILD)/views/gsb_slice/
+view_models_gsb_slice = cp $(SLICE_VIEWS) $(VIEWS)/gsb_slice/
 view_models_gsb_top = $(foreach corner,$(CORNERS),$(call view_session,gsb_top,$(corner)) && ) true
 
-views_run = rm -rf $(BUILD)/views/$(1) && mkdir -p $(BUILD)/views/$(1) && $(view_models_$(1)) && \
+views_run = rm -rf $(VIEWS)/$(1) $(VIEWS)/logs/$(1).* && mkdir -p $(VIEWS)/$(1) $(VIEWS)/logs && $(view_models_$(1)) && \
   $(foreach mode,func shift,$(call view_session,$(1),slow,$(mode)) && ) \
-  cp $(call results,$(1))/6_final.gds $(BUILD)/views/$(1)/$(1).gds && \
-  cp $(call results,$(1))/6_final.v $(BUILD)/views/$(1)/$(1).v && \
-  cp $(call results,$(1))/6_final.spef $(BUILD)/views/$(1)/$(1).spef
+  cp $(call results,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds && \
+  cp $(call results,$(1))/6_final.v $(VIEWS)/$(1)/$(1).v && \
+  cp $(call results,$(1))/6_final.spef $(VIEWS)/$(1)/$(1).spef
+
+# The views are read back, and a view that is missing, can't be read or differs from its database fails.
+# make signoff runs the same check among its own scripts.
+.PHONY: check-views
+check-views: $(foreach name,$(LEVELS),$(call stamp,$(name),views).done)
+	scripts/check_views.sh --threads $(THREADS) --build $(BUILD) $(VIEWS)
+
+# the generated tables of the integration notes, from the checked views and the sign-off results
+.PHONY: integration-tables
+integration-tables: check-views
+	$(PYTHON) scripts/integration_tables.py --views $(VIEWS) --build $(BUILD) --out doc/integration_tables.rst
 
 # $(1) level, $(2) stage, $(3) stage before, $(4) inputs
 define stage
 $(call stamp,$(1),$(2)).sum: $(if $(3),$(call stamp,$(1),$(3)).done) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(4) > $$@.new
+	@scripts/stage_sum.sh $(1) $(2) $(4) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call stamp,$(1),$(2)).done: $(call stamp,$(1),$(2)).sum
@@ -126,18 +140,20 @@ endef
 
 define level
 $(call stage,$(1),synth,,$(call synth_inputs,$(1)))
-$(call stage,$(1),floorplan,synth,$(call after,$(1),1_2_yosys.v 1_synth.sdc))
+$(call stage,$(1),floorplan,synth,$(call after,$(1),1_2_yosys.v 1_synth.sdc 1_synth.odb))
 $(call stage,$(1),global_place,floorplan,$(call after,$(1),2_floorplan.odb))
 $(call stage,$(1),place,global_place,$(call after,$(1),3_3_place_gp.odb))
-$(call stage,$(1),cts,place,$(call after,$(1),3_place.odb))
-$(call stage,$(1),route,cts,$(call after,$(1),4_cts.odb))
-$(call stage,$(1),final,route,$(call after,$(1),5_route.odb))
-$(call stage,$(1),views,final,$(call after,$(1),6_final.odb 6_final.gds 6_final.v 6_final.spef) scripts/write_views.tcl)
+$(call stage,$(1),cts,place,$(call after,$(1),3_place.odb 3_place.sdc) $(call func_sdc,$(1)))
+$(call stage,$(1),route,cts,$(call after,$(1),4_cts.odb 4_cts.sdc))
+$(call stage,$(1),final,route,$(call after,$(1),5_route.odb 5_route.sdc) \
+  $(if $(filter gsb_top,$(1)),$(call results,gsb_slice)/6_final.gds))
+$(call stage,$(1),views,final,$(call after,$(1),6_final.odb 6_final.gds 6_final.v 6_final.spef) \
+  $(wildcard flow/sdc/$(1).*.sdc) scripts/write_views.tcl)
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 $(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_slice,$(abstract_inputs_$(SLICE_ABSTRACT_FROM))) \
-  flow/scripts/abstract.tcl))
+  $(call func_sdc,gsb_slice) flow/scripts/abstract.tcl))
 
 $(call stamp,gsb_top,synth).sum: $(call stamp,gsb_slice,abstract).done
 
@@ -178,9 +194,17 @@ SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check
   $(if $(filter gsb_top,$(name)),--block 'u_slice*=$(call results,gsb_slice)/6_final.odb') || status=1; \
   openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1;) \
   scripts/latency_check.sh --threads $(THREADS) || status=1; \
-  scripts/flat_timing.sh --threads $(THREADS) || status=1;
+  scripts/flat_timing.sh --threads $(THREADS) || status=1; \
+  scripts/check_views.sh --threads $(THREADS) --build $(BUILD) $(VIEWS) || status=1;
 
-signoff: views
+# Sign-off adds each SRAM's 1.8 mW to the power of its Liberty view, so it reads copies of the kit's views
+# without their own power.
+SRAM_SIGNOFF_LIBS := $(addprefix $(BUILD)/lib/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
+$(BUILD)/lib/fakeregfile_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_%.lib scripts/sram_power_lib.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/sram_power_lib.py $< $@
+
+signoff: views $(SRAM_SIGNOFF_LIBS)
 	@status=0; \
 	$(foreach name,$(LEVELS),$(SIGNOFF) run signoff/$(name).toml -j $(THREADS) || status=1; ) \
 	$(SIGNOFF_SCRIPTS) \
@@ -207,6 +231,7 @@ ci_step = @mkdir -p $(BUILD)/ci && start=$$(date +%s) && echo "$@: started" && \
   touch $(BUILD)/ci/$@.$$result && test $$result = pass
 
 .PHONY: $(CI_STEPS)
+ci-function-gsb_slice ci-function-gsb_top ci-early-gsb_slice ci-early-gsb_top ci-layout-gsb_slice: $(SRAM_SIGNOFF_LIBS)
 ci-function-gsb_slice ci-function-gsb_top: ci-function-%:
 	$(call ci_step,$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS))
 

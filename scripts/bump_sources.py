@@ -15,8 +15,9 @@ PAD_UM = 16.0
 POINT_STEP_UM = 4.0
 LAYER = "M9"
 
-# VDD bumps on a grid centred on the die, VSS bumps half a pitch off in both directions
-OFFSETS = {"VDD": 0.0, "VSS": BUMP_PITCH_UM / 2}
+# The two nets' bumps form one staggered array at half the pitch, as many rows and
+# columns as fit and centred on the die. VDD takes the even rows and columns, VSS the odd.
+PARITY = {"VDD": 0, "VSS": 1}
 
 if len(sys.argv) != 2:
     sys.exit("usage: bump_sources.py TOP.odb")
@@ -30,20 +31,16 @@ die_x1, die_y1 = die.xMin() / dbu, die.yMin() / dbu
 die_x2, die_y2 = die.xMax() / dbu, die.yMax() / dbu
 
 
-def grid_positions(low, high, offset):
-    centre = (low + high) / 2 + offset
-    reach = int((high - low) / BUMP_PITCH_UM) + 1
-    positions = []
-    for index in range(-reach, reach + 1):
-        position = centre + index * BUMP_PITCH_UM
-        if position - PAD_UM / 2 >= low and position + PAD_UM / 2 <= high:
-            positions.append(position)
-    return positions
+def array_lines(low, high):
+    step = BUMP_PITCH_UM / 2
+    count = int((high - low - PAD_UM) / step) + 1
+    first = low + (high - low - (count - 1) * step) / 2
+    return [first + index * step for index in range(count)]
 
 
 failed = False
 lines = []
-for net_name, offset in OFFSETS.items():
+for net_name, parity in PARITY.items():
     net = block.findNet(net_name)
     if net is None:
         sys.exit(f"bump_sources: no net {net_name}")
@@ -59,8 +56,8 @@ for net_name, offset in OFFSETS.items():
 
     points = []
     bumps = 0
-    for x in grid_positions(die_x1, die_x2, offset):
-        for y in grid_positions(die_y1, die_y2, offset):
+    for x in array_lines(die_x1, die_x2)[parity::2]:
+        for y in array_lines(die_y1, die_y2)[parity::2]:
             bumps += 1
             found = 0
             for x1, y1, x2, y2 in straps:

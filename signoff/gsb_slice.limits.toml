@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at RTL freeze: 54% starting utilization of the standard cells
+[[goal]]
+figure = "die_area_um2"
+max = 13171

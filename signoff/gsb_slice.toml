@@ -35,7 +35,8 @@ load_ff = 10
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+# the kit's view without its own power, so that the SRAM counts the specification's 1.8 mW alone
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
 model = ["rtl/model/fakeregfile_128x64.v"]
 
 # the top's queue memories stand in the bench around the slice

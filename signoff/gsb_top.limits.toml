@@ -63,3 +63,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_channel_updates_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: four slices at 54% starting utilization, 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 86895

@@ -59,13 +59,15 @@ output_ns = [0.0, 4.5]
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+# the kit's view without its own power, so that the SRAM counts the specification's 1.8 mW alone
+lib = { typical = "build/lib/fakeregfile_64x64.lib" }
 model = ["rtl/model/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+# the kit's view without its own power, so that the SRAM counts the specification's 1.8 mW alone
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
 model = ["rtl/model/fakeregfile_128x64.v"]
 
 [[macro]]
@@ -84,7 +86,7 @@ reason = "scan flops replace plain ones after floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset asserts at once and releases through the reset synchronizer of its own domain"
+reason = "each reset pin is sampled by the two-flop gsb_rst_sync of its own domain, which has no asynchronous clear, so the reset asserts and releases on that domain's clock edges"
 
 [[crossing]]
 scheme = "other"
@@ -95,7 +97,7 @@ reason = "test mode passes the reset pins straight to the registers so that the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.start_toggle", "u_cdc.ack_toggle", "u_cdc.done_gray", "u_ctrl.busy", "u_ctrl.core_ready", "u_rst_apb.released"]
-reason = "the start and acknowledge toggles, the Gray-coded done count, the busy and ready status and the APB reset each cross through a two-flop gsb_sync"
+reason = "the start and acknowledge toggles, the Gray-coded done count, busy, core_ready and the synchronized APB reset each cross through a two-flop gsb_sync, and each side takes the other's events at least a cycle behind the other's reset flag, whose path may be one core period slower"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,103 +109,113 @@ mode = "func"
 # the bumps above the block feed the M9 straps under their pads; points written by
 # scripts/bump_sources.py from the top database
 sources.VDD = [
-  ["M9", 9.080, 16.220], ["M9", 9.080, 20.220], ["M9", 9.080, 24.220], ["M9", 9.080, 28.220], ["M9", 9.080, 32.220],
-  ["M9", 9.080, 56.220], ["M9", 9.080, 60.220], ["M9", 9.080, 64.220], ["M9", 9.080, 68.220], ["M9", 9.080, 72.220],
-  ["M9", 9.080, 96.220], ["M9", 9.080, 100.220], ["M9", 9.080, 104.220], ["M9", 9.080, 108.220], ["M9", 9.080, 112.220],
-  ["M9", 9.080, 136.220], ["M9", 9.080, 140.220], ["M9", 9.080, 144.220], ["M9", 9.080, 148.220], ["M9", 9.080, 152.220],
-  ["M9", 9.080, 176.220], ["M9", 9.080, 180.220], ["M9", 9.080, 184.220], ["M9", 9.080, 188.220], ["M9", 9.080, 192.220],
-  ["M9", 49.080, 16.220], ["M9", 49.080, 20.220], ["M9", 49.080, 24.220], ["M9", 49.080, 28.220], ["M9", 49.080, 32.220],
-  ["M9", 49.080, 56.220], ["M9", 49.080, 60.220], ["M9", 49.080, 64.220], ["M9", 49.080, 68.220], ["M9", 49.080, 72.220],
-  ["M9", 49.080, 96.220], ["M9", 49.080, 100.220], ["M9", 49.080, 104.220], ["M9", 49.080, 108.220], ["M9", 49.080, 112.220],
-  ["M9", 49.080, 136.220], ["M9", 49.080, 140.220], ["M9", 49.080, 144.220], ["M9", 49.080, 148.220], ["M9", 49.080, 152.220],
-  ["M9", 49.080, 176.220], ["M9", 49.080, 180.220], ["M9", 49.080, 184.220], ["M9", 49.080, 188.220], ["M9", 49.080, 192.220],
-  ["M9", 89.080, 16.220], ["M9", 89.080, 20.220], ["M9", 89.080, 24.220], ["M9", 89.080, 28.220], ["M9", 89.080, 32.220],
-  ["M9", 89.080, 56.220], ["M9", 89.080, 60.220], ["M9", 89.080, 64.220], ["M9", 89.080, 68.220], ["M9", 89.080, 72.220],
-  ["M9", 89.080, 96.220], ["M9", 89.080, 100.220], ["M9", 89.080, 104.220], ["M9", 89.080, 108.220], ["M9", 89.080, 112.220],
-  ["M9", 89.080, 136.220], ["M9", 89.080, 140.220], ["M9", 89.080, 144.220], ["M9", 89.080, 148.220], ["M9", 89.080, 152.220],
-  ["M9", 89.080, 176.220], ["M9", 89.080, 180.220], ["M9", 89.080, 184.220], ["M9", 89.080, 188.220], ["M9", 89.080, 192.220],
-  ["M9", 129.080, 16.220], ["M9", 129.080, 20.220], ["M9", 129.080, 24.220], ["M9", 129.080, 28.220], ["M9", 129.080, 32.220],
-  ["M9", 129.080, 56.220], ["M9", 129.080, 60.220], ["M9", 129.080, 64.220], ["M9", 129.080, 68.220], ["M9", 129.080, 72.220],
-  ["M9", 129.080, 96.220], ["M9", 129.080, 100.220], ["M9", 129.080, 104.220], ["M9", 129.080, 108.220], ["M9", 129.080, 112.220],
-  ["M9", 129.080, 136.220], ["M9", 129.080, 140.220], ["M9", 129.080, 144.220], ["M9", 129.080, 148.220], ["M9", 129.080, 152.220],
-  ["M9", 129.080, 176.220], ["M9", 129.080, 180.220], ["M9", 129.080, 184.220], ["M9", 129.080, 188.220], ["M9", 129.080, 192.220],
-  ["M9", 169.080, 16.220], ["M9", 169.080, 20.220], ["M9", 169.080, 24.220], ["M9", 169.080, 28.220], ["M9", 169.080, 32.220],
-  ["M9", 169.080, 56.220], ["M9", 169.080, 60.220], ["M9", 169.080, 64.220], ["M9", 169.080, 68.220], ["M9", 169.080, 72.220],
-  ["M9", 169.080, 96.220], ["M9", 169.080, 100.220], ["M9", 169.080, 104.220], ["M9", 169.080, 108.220], ["M9", 169.080, 112.220],
-  ["M9", 169.080, 136.220], ["M9", 169.080, 140.220], ["M9", 169.080, 144.220], ["M9", 169.080, 148.220], ["M9", 169.080, 152.220],
-  ["M9", 169.080, 176.220], ["M9", 169.080, 180.220], ["M9", 169.080, 184.220], ["M9", 169.080, 188.220], ["M9", 169.080, 192.220],
-  ["M9", 209.080, 16.220], ["M9", 209.080, 20.220], ["M9", 209.080, 24.220], ["M9", 209.080, 28.220], ["M9", 209.080, 32.220],
-  ["M9", 209.080, 56.220], ["M9", 209.080, 60.220], ["M9", 209.080, 64.220], ["M9", 209.080, 68.220], ["M9", 209.080, 72.220],
-  ["M9", 209.080, 96.220], ["M9", 209.080, 100.220], ["M9", 209.080, 104.220], ["M9", 209.080, 108.220], ["M9", 209.080, 112.220],
-  ["M9", 209.080, 136.220], ["M9", 209.080, 140.220], ["M9", 209.080, 144.220], ["M9", 209.080, 148.220], ["M9", 209.080, 152.220],
-  ["M9", 209.080, 176.220], ["M9", 209.080, 180.220], ["M9", 209.080, 184.220], ["M9", 209.080, 188.220], ["M9", 209.080, 192.220],
-  ["M9", 249.080, 16.220], ["M9", 249.080, 20.220], ["M9", 249.080, 24.220], ["M9", 249.080, 28.220], ["M9", 249.080, 32.220],
-  ["M9", 249.080, 56.220], ["M9", 249.080, 60.220], ["M9", 249.080, 64.220], ["M9", 249.080, 68.220], ["M9", 249.080, 72.220],
-  ["M9", 249.080, 96.220], ["M9", 249.080, 100.220], ["M9", 249.080, 104.220], ["M9", 249.080, 108.220], ["M9", 249.080, 112.220],
-  ["M9", 249.080, 136.220], ["M9", 249.080, 140.220], ["M9", 249.080, 144.220], ["M9", 249.080, 148.220], ["M9", 249.080, 152.220],
-  ["M9", 249.080, 176.220], ["M9", 249.080, 180.220], ["M9", 249.080, 184.220], ["M9", 249.080, 188.220], ["M9", 249.080, 192.220],
-  ["M9", 289.080, 16.220], ["M9", 289.080, 20.220], ["M9", 289.080, 24.220], ["M9", 289.080, 28.220], ["M9", 289.080, 32.220],
-  ["M9", 289.080, 56.220], ["M9", 289.080, 60.220], ["M9", 289.080, 64.220], ["M9", 289.080, 68.220], ["M9", 289.080, 72.220],
-  ["M9", 289.080, 96.220], ["M9", 289.080, 100.220], ["M9", 289.080, 104.220], ["M9", 289.080, 108.220], ["M9", 289.080, 112.220],
-  ["M9", 289.080, 136.220], ["M9", 289.080, 140.220], ["M9", 289.080, 144.220], ["M9", 289.080, 148.220], ["M9", 289.080, 152.220],
-  ["M9", 289.080, 176.220], ["M9", 289.080, 180.220], ["M9", 289.080, 184.220], ["M9", 289.080, 188.220], ["M9", 289.080, 192.220],
-  ["M9", 329.080, 16.220], ["M9", 329.080, 20.220], ["M9", 329.080, 24.220], ["M9", 329.080, 28.220], ["M9", 329.080, 32.220],
-  ["M9", 329.080, 56.220], ["M9", 329.080, 60.220], ["M9", 329.080, 64.220], ["M9", 329.080, 68.220], ["M9", 329.080, 72.220],
-  ["M9", 329.080, 96.220], ["M9", 329.080, 100.220], ["M9", 329.080, 104.220], ["M9", 329.080, 108.220], ["M9", 329.080, 112.220],
-  ["M9", 329.080, 136.220], ["M9", 329.080, 140.220], ["M9", 329.080, 144.220], ["M9", 329.080, 148.220], ["M9", 329.080, 152.220],
-  ["M9", 329.080, 176.220], ["M9", 329.080, 180.220], ["M9", 329.080, 184.220], ["M9", 329.080, 188.220], ["M9", 329.080, 192.220],
-  ["M9", 369.080, 16.220], ["M9", 369.080, 20.220], ["M9", 369.080, 24.220], ["M9", 369.080, 28.220], ["M9", 369.080, 32.220],
-  ["M9", 369.080, 56.220], ["M9", 369.080, 60.220], ["M9", 369.080, 64.220], ["M9", 369.080, 68.220], ["M9", 369.080, 72.220],
-  ["M9", 369.080, 96.220], ["M9", 369.080, 100.220], ["M9", 369.080, 104.220], ["M9", 369.080, 108.220], ["M9", 369.080, 112.220],
-  ["M9", 369.080, 136.220], ["M9", 369.080, 140.220], ["M9", 369.080, 144.220], ["M9", 369.080, 148.220], ["M9", 369.080, 152.220],
-  ["M9", 369.080, 176.220], ["M9", 369.080, 180.220], ["M9", 369.080, 184.220], ["M9", 369.080, 188.220], ["M9", 369.080, 192.220],
-  ["M9", 409.080, 16.220], ["M9", 409.080, 20.220], ["M9", 409.080, 24.220], ["M9", 409.080, 28.220], ["M9", 409.080, 32.220],
-  ["M9", 409.080, 56.220], ["M9", 409.080, 60.220], ["M9", 409.080, 64.220], ["M9", 409.080, 68.220], ["M9", 409.080, 72.220],
-  ["M9", 409.080, 96.220], ["M9", 409.080, 100.220], ["M9", 409.080, 104.220], ["M9", 409.080, 108.220], ["M9", 409.080, 112.220],
-  ["M9", 409.080, 136.220], ["M9", 409.080, 140.220], ["M9", 409.080, 144.220], ["M9", 409.080, 148.220], ["M9", 409.080, 152.220],
-  ["M9", 409.080, 176.220], ["M9", 409.080, 180.220], ["M9", 409.080, 184.220], ["M9", 409.080, 188.220], ["M9", 409.080, 192.220],
+  ["M9", 9.080, 6.220], ["M9", 9.080, 10.220], ["M9", 9.080, 14.220], ["M9", 9.080, 18.220], ["M9", 9.080, 22.220],
+  ["M9", 9.080, 46.220], ["M9", 9.080, 50.220], ["M9", 9.080, 54.220], ["M9", 9.080, 58.220], ["M9", 9.080, 62.220],
+  ["M9", 9.080, 86.220], ["M9", 9.080, 90.220], ["M9", 9.080, 94.220], ["M9", 9.080, 98.220], ["M9", 9.080, 102.220],
+  ["M9", 9.080, 126.220], ["M9", 9.080, 130.220], ["M9", 9.080, 134.220], ["M9", 9.080, 138.220], ["M9", 9.080, 142.220],
+  ["M9", 9.080, 166.220], ["M9", 9.080, 170.220], ["M9", 9.080, 174.220], ["M9", 9.080, 178.220], ["M9", 9.080, 182.220],
+  ["M9", 49.080, 6.220], ["M9", 49.080, 10.220], ["M9", 49.080, 14.220], ["M9", 49.080, 18.220], ["M9", 49.080, 22.220],
+  ["M9", 49.080, 46.220], ["M9", 49.080, 50.220], ["M9", 49.080, 54.220], ["M9", 49.080, 58.220], ["M9", 49.080, 62.220],
+  ["M9", 49.080, 86.220], ["M9", 49.080, 90.220], ["M9", 49.080, 94.220], ["M9", 49.080, 98.220], ["M9", 49.080, 102.220],
+  ["M9", 49.080, 126.220], ["M9", 49.080, 130.220], ["M9", 49.080, 134.220], ["M9", 49.080, 138.220], ["M9", 49.080, 142.220],
+  ["M9", 49.080, 166.220], ["M9", 49.080, 170.220], ["M9", 49.080, 174.220], ["M9", 49.080, 178.220], ["M9", 49.080, 182.220],
+  ["M9", 89.080, 6.220], ["M9", 89.080, 10.220], ["M9", 89.080, 14.220], ["M9", 89.080, 18.220], ["M9", 89.080, 22.220],
+  ["M9", 89.080, 46.220], ["M9", 89.080, 50.220], ["M9", 89.080, 54.220], ["M9", 89.080, 58.220], ["M9", 89.080, 62.220],
+  ["M9", 89.080, 86.220], ["M9", 89.080, 90.220], ["M9", 89.080, 94.220], ["M9", 89.080, 98.220], ["M9", 89.080, 102.220],
+  ["M9", 89.080, 126.220], ["M9", 89.080, 130.220], ["M9", 89.080, 134.220], ["M9", 89.080, 138.220], ["M9", 89.080, 142.220],
+  ["M9", 89.080, 166.220], ["M9", 89.080, 170.220], ["M9", 89.080, 174.220], ["M9", 89.080, 178.220], ["M9", 89.080, 182.220],
+  ["M9", 129.080, 6.220], ["M9", 129.080, 10.220], ["M9", 129.080, 14.220], ["M9", 129.080, 18.220], ["M9", 129.080, 22.220],
+  ["M9", 129.080, 46.220], ["M9", 129.080, 50.220], ["M9", 129.080, 54.220], ["M9", 129.080, 58.220], ["M9", 129.080, 62.220],
+  ["M9", 129.080, 86.220], ["M9", 129.080, 90.220], ["M9", 129.080, 94.220], ["M9", 129.080, 98.220], ["M9", 129.080, 102.220],
+  ["M9", 129.080, 126.220], ["M9", 129.080, 130.220], ["M9", 129.080, 134.220], ["M9", 129.080, 138.220], ["M9", 129.080, 142.220],
+  ["M9", 129.080, 166.220], ["M9", 129.080, 170.220], ["M9", 129.080, 174.220], ["M9", 129.080, 178.220], ["M9", 129.080, 182.220],
+  ["M9", 169.080, 6.220], ["M9", 169.080, 10.220], ["M9", 169.080, 14.220], ["M9", 169.080, 18.220], ["M9", 169.080, 22.220],
+  ["M9", 169.080, 46.220], ["M9", 169.080, 50.220], ["M9", 169.080, 54.220], ["M9", 169.080, 58.220], ["M9", 169.080, 62.220],
+  ["M9", 169.080, 86.220], ["M9", 169.080, 90.220], ["M9", 169.080, 94.220], ["M9", 169.080, 98.220], ["M9", 169.080, 102.220],
+  ["M9", 169.080, 126.220], ["M9", 169.080, 130.220], ["M9", 169.080, 134.220], ["M9", 169.080, 138.220], ["M9", 169.080, 142.220],
+  ["M9", 169.080, 166.220], ["M9", 169.080, 170.220], ["M9", 169.080, 174.220], ["M9", 169.080, 178.220], ["M9", 169.080, 182.220],
+  ["M9", 209.080, 6.220], ["M9", 209.080, 10.220], ["M9", 209.080, 14.220], ["M9", 209.080, 18.220], ["M9", 209.080, 22.220],
+  ["M9", 209.080, 46.220], ["M9", 209.080, 50.220], ["M9", 209.080, 54.220], ["M9", 209.080, 58.220], ["M9", 209.080, 62.220],
+  ["M9", 209.080, 86.220], ["M9", 209.080, 90.220], ["M9", 209.080, 94.220], ["M9", 209.080, 98.220], ["M9", 209.080, 102.220],
+  ["M9", 209.080, 126.220], ["M9", 209.080, 130.220], ["M9", 209.080, 134.220], ["M9", 209.080, 138.220], ["M9", 209.080, 142.220],
+  ["M9", 209.080, 166.220], ["M9", 209.080, 170.220], ["M9", 209.080, 174.220], ["M9", 209.080, 178.220], ["M9", 209.080, 182.220],
+  ["M9", 249.080, 6.220], ["M9", 249.080, 10.220], ["M9", 249.080, 14.220], ["M9", 249.080, 18.220], ["M9", 249.080, 22.220],
+  ["M9", 249.080, 46.220], ["M9", 249.080, 50.220], ["M9", 249.080, 54.220], ["M9", 249.080, 58.220], ["M9", 249.080, 62.220],
+  ["M9", 249.080, 86.220], ["M9", 249.080, 90.220], ["M9", 249.080, 94.220], ["M9", 249.080, 98.220], ["M9", 249.080, 102.220],
+  ["M9", 249.080, 126.220], ["M9", 249.080, 130.220], ["M9", 249.080, 134.220], ["M9", 249.080, 138.220], ["M9", 249.080, 142.220],
+  ["M9", 249.080, 166.220], ["M9", 249.080, 170.220], ["M9", 249.080, 174.220], ["M9", 249.080, 178.220], ["M9", 249.080, 182.220],
+  ["M9", 289.080, 6.220], ["M9", 289.080, 10.220], ["M9", 289.080, 14.220], ["M9", 289.080, 18.220], ["M9", 289.080, 22.220],
+  ["M9", 289.080, 46.220], ["M9", 289.080, 50.220], ["M9", 289.080, 54.220], ["M9", 289.080, 58.220], ["M9", 289.080, 62.220],
+  ["M9", 289.080, 86.220], ["M9", 289.080, 90.220], ["M9", 289.080, 94.220], ["M9", 289.080, 98.220], ["M9", 289.080, 102.220],
+  ["M9", 289.080, 126.220], ["M9", 289.080, 130.220], ["M9", 289.080, 134.220], ["M9", 289.080, 138.220], ["M9", 289.080, 142.220],
+  ["M9", 289.080, 166.220], ["M9", 289.080, 170.220], ["M9", 289.080, 174.220], ["M9", 289.080, 178.220], ["M9", 289.080, 182.220],
+  ["M9", 329.080, 6.220], ["M9", 329.080, 10.220], ["M9", 329.080, 14.220], ["M9", 329.080, 18.220], ["M9", 329.080, 22.220],
+  ["M9", 329.080, 46.220], ["M9", 329.080, 50.220], ["M9", 329.080, 54.220], ["M9", 329.080, 58.220], ["M9", 329.080, 62.220],
+  ["M9", 329.080, 86.220], ["M9", 329.080, 90.220], ["M9", 329.080, 94.220], ["M9", 329.080, 98.220], ["M9", 329.080, 102.220],
+  ["M9", 329.080, 126.220], ["M9", 329.080, 130.220], ["M9", 329.080, 134.220], ["M9", 329.080, 138.220], ["M9", 329.080, 142.220],
+  ["M9", 329.080, 166.220], ["M9", 329.080, 170.220], ["M9", 329.080, 174.220], ["M9", 329.080, 178.220], ["M9", 329.080, 182.220],
+  ["M9", 369.080, 6.220], ["M9", 369.080, 10.220], ["M9", 369.080, 14.220], ["M9", 369.080, 18.220], ["M9", 369.080, 22.220],
+  ["M9", 369.080, 46.220], ["M9", 369.080, 50.220], ["M9", 369.080, 54.220], ["M9", 369.080, 58.220], ["M9", 369.080, 62.220],
+  ["M9", 369.080, 86.220], ["M9", 369.080, 90.220], ["M9", 369.080, 94.220], ["M9", 369.080, 98.220], ["M9", 369.080, 102.220],
+  ["M9", 369.080, 126.220], ["M9", 369.080, 130.220], ["M9", 369.080, 134.220], ["M9", 369.080, 138.220], ["M9", 369.080, 142.220],
+  ["M9", 369.080, 166.220], ["M9", 369.080, 170.220], ["M9", 369.080, 174.220], ["M9", 369.080, 178.220], ["M9", 369.080, 182.220],
+  ["M9", 409.080, 6.220], ["M9", 409.080, 10.220], ["M9", 409.080, 14.220], ["M9", 409.080, 18.220], ["M9", 409.080, 22.220],
+  ["M9", 409.080, 46.220], ["M9", 409.080, 50.220], ["M9", 409.080, 54.220], ["M9", 409.080, 58.220], ["M9", 409.080, 62.220],
+  ["M9", 409.080, 86.220], ["M9", 409.080, 90.220], ["M9", 409.080, 94.220], ["M9", 409.080, 98.220], ["M9", 409.080, 102.220],
+  ["M9", 409.080, 126.220], ["M9", 409.080, 130.220], ["M9", 409.080, 134.220], ["M9", 409.080, 138.220], ["M9", 409.080, 142.220],
+  ["M9", 409.080, 166.220], ["M9", 409.080, 170.220], ["M9", 409.080, 174.220], ["M9", 409.080, 178.220], ["M9", 409.080, 182.220],
 ]
 sources.VSS = [
-  ["M9", 23.080, 36.220], ["M9", 23.080, 40.220], ["M9", 23.080, 44.220], ["M9", 23.080, 48.220], ["M9", 23.080, 52.220],
-  ["M9", 23.080, 76.220], ["M9", 23.080, 80.220], ["M9", 23.080, 84.220], ["M9", 23.080, 88.220], ["M9", 23.080, 92.220],
-  ["M9", 23.080, 116.220], ["M9", 23.080, 120.220], ["M9", 23.080, 124.220], ["M9", 23.080, 128.220], ["M9", 23.080, 132.220],
-  ["M9", 23.080, 156.220], ["M9", 23.080, 160.220], ["M9", 23.080, 164.220], ["M9", 23.080, 168.220], ["M9", 23.080, 172.220],
-  ["M9", 63.080, 36.220], ["M9", 63.080, 40.220], ["M9", 63.080, 44.220], ["M9", 63.080, 48.220], ["M9", 63.080, 52.220],
-  ["M9", 63.080, 76.220], ["M9", 63.080, 80.220], ["M9", 63.080, 84.220], ["M9", 63.080, 88.220], ["M9", 63.080, 92.220],
-  ["M9", 63.080, 116.220], ["M9", 63.080, 120.220], ["M9", 63.080, 124.220], ["M9", 63.080, 128.220], ["M9", 63.080, 132.220],
-  ["M9", 63.080, 156.220], ["M9", 63.080, 160.220], ["M9", 63.080, 164.220], ["M9", 63.080, 168.220], ["M9", 63.080, 172.220],
-  ["M9", 103.080, 36.220], ["M9", 103.080, 40.220], ["M9", 103.080, 44.220], ["M9", 103.080, 48.220], ["M9", 103.080, 52.220],
-  ["M9", 103.080, 76.220], ["M9", 103.080, 80.220], ["M9", 103.080, 84.220], ["M9", 103.080, 88.220], ["M9", 103.080, 92.220],
-  ["M9", 103.080, 116.220], ["M9", 103.080, 120.220], ["M9", 103.080, 124.220], ["M9", 103.080, 128.220], ["M9", 103.080, 132.220],
-  ["M9", 103.080, 156.220], ["M9", 103.080, 160.220], ["M9", 103.080, 164.220], ["M9", 103.080, 168.220], ["M9", 103.080, 172.220],
-  ["M9", 143.080, 36.220], ["M9", 143.080, 40.220], ["M9", 143.080, 44.220], ["M9", 143.080, 48.220], ["M9", 143.080, 52.220],
-  ["M9", 143.080, 76.220], ["M9", 143.080, 80.220], ["M9", 143.080, 84.220], ["M9", 143.080, 88.220], ["M9", 143.080, 92.220],
-  ["M9", 143.080, 116.220], ["M9", 143.080, 120.220], ["M9", 143.080, 124.220], ["M9", 143.080, 128.220], ["M9", 143.080, 132.220],
-  ["M9", 143.080, 156.220], ["M9", 143.080, 160.220], ["M9", 143.080, 164.220], ["M9", 143.080, 168.220], ["M9", 143.080, 172.220],
-  ["M9", 183.080, 36.220], ["M9", 183.080, 40.220], ["M9", 183.080, 44.220], ["M9", 183.080, 48.220], ["M9", 183.080, 52.220],
-  ["M9", 183.080, 76.220], ["M9", 183.080, 80.220], ["M9", 183.080, 84.220], ["M9", 183.080, 88.220], ["M9", 183.080, 92.220],
-  ["M9", 183.080, 116.220], ["M9", 183.080, 120.220], ["M9", 183.080, 124.220], ["M9", 183.080, 128.220], ["M9", 183.080, 132.220],
-  ["M9", 183.080, 156.220], ["M9", 183.080, 160.220], ["M9", 183.080, 164.220], ["M9", 183.080, 168.220], ["M9", 183.080, 172.220],
-  ["M9", 223.080, 36.220], ["M9", 223.080, 40.220], ["M9", 223.080, 44.220], ["M9", 223.080, 48.220], ["M9", 223.080, 52.220],
-  ["M9", 223.080, 76.220], ["M9", 223.080, 80.220], ["M9", 223.080, 84.220], ["M9", 223.080, 88.220], ["M9", 223.080, 92.220],
-  ["M9", 223.080, 116.220], ["M9", 223.080, 120.220], ["M9", 223.080, 124.220], ["M9", 223.080, 128.220], ["M9", 223.080, 132.220],
-  ["M9", 223.080, 156.220], ["M9", 223.080, 160.220], ["M9", 223.080, 164.220], ["M9", 223.080, 168.220], ["M9", 223.080, 172.220],
-  ["M9", 263.080, 36.220], ["M9", 263.080, 40.220], ["M9", 263.080, 44.220], ["M9", 263.080, 48.220], ["M9", 263.080, 52.220],
-  ["M9", 263.080, 76.220], ["M9", 263.080, 80.220], ["M9", 263.080, 84.220], ["M9", 263.080, 88.220], ["M9", 263.080, 92.220],
-  ["M9", 263.080, 116.220], ["M9", 263.080, 120.220], ["M9", 263.080, 124.220], ["M9", 263.080, 128.220], ["M9", 263.080, 132.220],
-  ["M9", 263.080, 156.220], ["M9", 263.080, 160.220], ["M9", 263.080, 164.220], ["M9", 263.080, 168.220], ["M9", 263.080, 172.220],
-  ["M9", 303.080, 36.220], ["M9", 303.080, 40.220], ["M9", 303.080, 44.220], ["M9", 303.080, 48.220], ["M9", 303.080, 52.220],
-  ["M9", 303.080, 76.220], ["M9", 303.080, 80.220], ["M9", 303.080, 84.220], ["M9", 303.080, 88.220], ["M9", 303.080, 92.220],
-  ["M9", 303.080, 116.220], ["M9", 303.080, 120.220], ["M9", 303.080, 124.220], ["M9", 303.080, 128.220], ["M9", 303.080, 132.220],
-  ["M9", 303.080, 156.220], ["M9", 303.080, 160.220], ["M9", 303.080, 164.220], ["M9", 303.080, 168.220], ["M9", 303.080, 172.220],
-  ["M9", 343.080, 36.220], ["M9", 343.080, 40.220], ["M9", 343.080, 44.220], ["M9", 343.080, 48.220], ["M9", 343.080, 52.220],
-  ["M9", 343.080, 76.220], ["M9", 343.080, 80.220], ["M9", 343.080, 84.220], ["M9", 343.080, 88.220], ["M9", 343.080, 92.220],
-  ["M9", 343.080, 116.220], ["M9", 343.080, 120.220], ["M9", 343.080, 124.220], ["M9", 343.080, 128.220], ["M9", 343.080, 132.220],
-  ["M9", 343.080, 156.220], ["M9", 343.080, 160.220], ["M9", 343.080, 164.220], ["M9", 343.080, 168.220], ["M9", 343.080, 172.220],
-  ["M9", 383.080, 36.220], ["M9", 383.080, 40.220], ["M9", 383.080, 44.220], ["M9", 383.080, 48.220], ["M9", 383.080, 52.220],
-  ["M9", 383.080, 76.220], ["M9", 383.080, 80.220], ["M9", 383.080, 84.220], ["M9", 383.080, 88.220], ["M9", 383.080, 92.220],
-  ["M9", 383.080, 116.220], ["M9", 383.080, 120.220], ["M9", 383.080, 124.220], ["M9", 383.080, 128.220], ["M9", 383.080, 132.220],
-  ["M9", 383.080, 156.220], ["M9", 383.080, 160.220], ["M9", 383.080, 164.220], ["M9", 383.080, 168.220], ["M9", 383.080, 172.220],
+  ["M9", 23.080, 26.220], ["M9", 23.080, 30.220], ["M9", 23.080, 34.220], ["M9", 23.080, 38.220], ["M9", 23.080, 42.220],
+  ["M9", 23.080, 66.220], ["M9", 23.080, 70.220], ["M9", 23.080, 74.220], ["M9", 23.080, 78.220], ["M9", 23.080, 82.220],
+  ["M9", 23.080, 106.220], ["M9", 23.080, 110.220], ["M9", 23.080, 114.220], ["M9", 23.080, 118.220], ["M9", 23.080, 122.220],
+  ["M9", 23.080, 146.220], ["M9", 23.080, 150.220], ["M9", 23.080, 154.220], ["M9", 23.080, 158.220], ["M9", 23.080, 162.220],
+  ["M9", 23.080, 186.220], ["M9", 23.080, 190.220], ["M9", 23.080, 194.220], ["M9", 23.080, 198.220], ["M9", 23.080, 202.220],
+  ["M9", 63.080, 26.220], ["M9", 63.080, 30.220], ["M9", 63.080, 34.220], ["M9", 63.080, 38.220], ["M9", 63.080, 42.220],
+  ["M9", 63.080, 66.220], ["M9", 63.080, 70.220], ["M9", 63.080, 74.220], ["M9", 63.080, 78.220], ["M9", 63.080, 82.220],
+  ["M9", 63.080, 106.220], ["M9", 63.080, 110.220], ["M9", 63.080, 114.220], ["M9", 63.080, 118.220], ["M9", 63.080, 122.220],
+  ["M9", 63.080, 146.220], ["M9", 63.080, 150.220], ["M9", 63.080, 154.220], ["M9", 63.080, 158.220], ["M9", 63.080, 162.220],
+  ["M9", 63.080, 186.220], ["M9", 63.080, 190.220], ["M9", 63.080, 194.220], ["M9", 63.080, 198.220], ["M9", 63.080, 202.220],
+  ["M9", 103.080, 26.220], ["M9", 103.080, 30.220], ["M9", 103.080, 34.220], ["M9", 103.080, 38.220], ["M9", 103.080, 42.220],
+  ["M9", 103.080, 66.220], ["M9", 103.080, 70.220], ["M9", 103.080, 74.220], ["M9", 103.080, 78.220], ["M9", 103.080, 82.220],
+  ["M9", 103.080, 106.220], ["M9", 103.080, 110.220], ["M9", 103.080, 114.220], ["M9", 103.080, 118.220], ["M9", 103.080, 122.220],
+  ["M9", 103.080, 146.220], ["M9", 103.080, 150.220], ["M9", 103.080, 154.220], ["M9", 103.080, 158.220], ["M9", 103.080, 162.220],
+  ["M9", 103.080, 186.220], ["M9", 103.080, 190.220], ["M9", 103.080, 194.220], ["M9", 103.080, 198.220], ["M9", 103.080, 202.220],
+  ["M9", 143.080, 26.220], ["M9", 143.080, 30.220], ["M9", 143.080, 34.220], ["M9", 143.080, 38.220], ["M9", 143.080, 42.220],
+  ["M9", 143.080, 66.220], ["M9", 143.080, 70.220], ["M9", 143.080, 74.220], ["M9", 143.080, 78.220], ["M9", 143.080, 82.220],
+  ["M9", 143.080, 106.220], ["M9", 143.080, 110.220], ["M9", 143.080, 114.220], ["M9", 143.080, 118.220], ["M9", 143.080, 122.220],
+  ["M9", 143.080, 146.220], ["M9", 143.080, 150.220], ["M9", 143.080, 154.220], ["M9", 143.080, 158.220], ["M9", 143.080, 162.220],
+  ["M9", 143.080, 186.220], ["M9", 143.080, 190.220], ["M9", 143.080, 194.220], ["M9", 143.080, 198.220], ["M9", 143.080, 202.220],
+  ["M9", 183.080, 26.220], ["M9", 183.080, 30.220], ["M9", 183.080, 34.220], ["M9", 183.080, 38.220], ["M9", 183.080, 42.220],
+  ["M9", 183.080, 66.220], ["M9", 183.080, 70.220], ["M9", 183.080, 74.220], ["M9", 183.080, 78.220], ["M9", 183.080, 82.220],
+  ["M9", 183.080, 106.220], ["M9", 183.080, 110.220], ["M9", 183.080, 114.220], ["M9", 183.080, 118.220], ["M9", 183.080, 122.220],
+  ["M9", 183.080, 146.220], ["M9", 183.080, 150.220], ["M9", 183.080, 154.220], ["M9", 183.080, 158.220], ["M9", 183.080, 162.220],
+  ["M9", 183.080, 186.220], ["M9", 183.080, 190.220], ["M9", 183.080, 194.220], ["M9", 183.080, 198.220], ["M9", 183.080, 202.220],
+  ["M9", 223.080, 26.220], ["M9", 223.080, 30.220], ["M9", 223.080, 34.220], ["M9", 223.080, 38.220], ["M9", 223.080, 42.220],
+  ["M9", 223.080, 66.220], ["M9", 223.080, 70.220], ["M9", 223.080, 74.220], ["M9", 223.080, 78.220], ["M9", 223.080, 82.220],
+  ["M9", 223.080, 106.220], ["M9", 223.080, 110.220], ["M9", 223.080, 114.220], ["M9", 223.080, 118.220], ["M9", 223.080, 122.220],
+  ["M9", 223.080, 146.220], ["M9", 223.080, 150.220], ["M9", 223.080, 154.220], ["M9", 223.080, 158.220], ["M9", 223.080, 162.220],
+  ["M9", 223.080, 186.220], ["M9", 223.080, 190.220], ["M9", 223.080, 194.220], ["M9", 223.080, 198.220], ["M9", 223.080, 202.220],
+  ["M9", 263.080, 26.220], ["M9", 263.080, 30.220], ["M9", 263.080, 34.220], ["M9", 263.080, 38.220], ["M9", 263.080, 42.220],
+  ["M9", 263.080, 66.220], ["M9", 263.080, 70.220], ["M9", 263.080, 74.220], ["M9", 263.080, 78.220], ["M9", 263.080, 82.220],
+  ["M9", 263.080, 106.220], ["M9", 263.080, 110.220], ["M9", 263.080, 114.220], ["M9", 263.080, 118.220], ["M9", 263.080, 122.220],
+  ["M9", 263.080, 146.220], ["M9", 263.080, 150.220], ["M9", 263.080, 154.220], ["M9", 263.080, 158.220], ["M9", 263.080, 162.220],
+  ["M9", 263.080, 186.220], ["M9", 263.080, 190.220], ["M9", 263.080, 194.220], ["M9", 263.080, 198.220], ["M9", 263.080, 202.220],
+  ["M9", 303.080, 26.220], ["M9", 303.080, 30.220], ["M9", 303.080, 34.220], ["M9", 303.080, 38.220], ["M9", 303.080, 42.220],
+  ["M9", 303.080, 66.220], ["M9", 303.080, 70.220], ["M9", 303.080, 74.220], ["M9", 303.080, 78.220], ["M9", 303.080, 82.220],
+  ["M9", 303.080, 106.220], ["M9", 303.080, 110.220], ["M9", 303.080, 114.220], ["M9", 303.080, 118.220], ["M9", 303.080, 122.220],
+  ["M9", 303.080, 146.220], ["M9", 303.080, 150.220], ["M9", 303.080, 154.220], ["M9", 303.080, 158.220], ["M9", 303.080, 162.220],
+  ["M9", 303.080, 186.220], ["M9", 303.080, 190.220], ["M9", 303.080, 194.220], ["M9", 303.080, 198.220], ["M9", 303.080, 202.220],
+  ["M9", 343.080, 26.220], ["M9", 343.080, 30.220], ["M9", 343.080, 34.220], ["M9", 343.080, 38.220], ["M9", 343.080, 42.220],
+  ["M9", 343.080, 66.220], ["M9", 343.080, 70.220], ["M9", 343.080, 74.220], ["M9", 343.080, 78.220], ["M9", 343.080, 82.220],
+  ["M9", 343.080, 106.220], ["M9", 343.080, 110.220], ["M9", 343.080, 114.220], ["M9", 343.080, 118.220], ["M9", 343.080, 122.220],
+  ["M9", 343.080, 146.220], ["M9", 343.080, 150.220], ["M9", 343.080, 154.220], ["M9", 343.080, 158.220], ["M9", 343.080, 162.220],
+  ["M9", 343.080, 186.220], ["M9", 343.080, 190.220], ["M9", 343.080, 194.220], ["M9", 343.080, 198.220], ["M9", 343.080, 202.220],
+  ["M9", 383.080, 26.220], ["M9", 383.080, 30.220], ["M9", 383.080, 34.220], ["M9", 383.080, 38.220], ["M9", 383.080, 42.220],
+  ["M9", 383.080, 66.220], ["M9", 383.080, 70.220], ["M9", 383.080, 74.220], ["M9", 383.080, 78.220], ["M9", 383.080, 82.220],
+  ["M9", 383.080, 106.220], ["M9", 383.080, 110.220], ["M9", 383.080, 114.220], ["M9", 383.080, 118.220], ["M9", 383.080, 122.220],
+  ["M9", 383.080, 146.220], ["M9", 383.080, 150.220], ["M9", 383.080, 154.220], ["M9", 383.080, 158.220], ["M9", 383.080, 162.220],
+  ["M9", 383.080, 186.220], ["M9", 383.080, 190.220], ["M9", 383.080, 194.220], ["M9", 383.080, 198.220], ["M9", 383.080, 202.220],
 ]
 
 [[fault]]

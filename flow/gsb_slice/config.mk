@@ -24,6 +24,7 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
+export MAX_ROUTING_LAYER = M6
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
@@ -44,10 +45,10 @@ export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
 # The stock step sizes the core from every instance, macros included; floorplan.tcl
-# sizes it again from the cell area alone.
+# replaces it with the outline fixed at RTL freeze, 54% utilization at an aspect of 1.58.
 export CORE_UTILIZATION = 40
-export SLICE_UTILIZATION = 54
-export SLICE_ASPECT_RATIO = 1.58
+export SLICE_DIE_WIDTH = 91.692
+export SLICE_DIE_HEIGHT = 143.640
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export PRE_TAPCELL_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -55,7 +56,6 @@ export MACRO_ROWS_HALO_Y = 1.08
 export SLICE_RESERVED_M6_EVERY = 5
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export SLICE_STRAP_PITCH = 3.84
-export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.70
@@ -70,7 +70,11 @@ export SCAN_CHAINS = 16
 export SCAN_MAX_LENGTH = 350
 
 # timing repair, from the tree on
-export HOLD_SLACK_MARGIN = 15
+# On the hold endpoints that the repair set, the placement estimate read at most 5 ps more
+# slack than sign-off's extraction, and flat timing reads up to 6 ps less inside the slice.
+export HOLD_SLACK_MARGIN = 11
+# the kit's hold cells, which DONT_USE_CELLS bars through *xp*, for the tree step's hold pass
+export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # clock tree
 # the project's trunk and branch builder runs around the tree step, and times
@@ -79,3 +83,5 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(SDC_FILE)
+
+# routing

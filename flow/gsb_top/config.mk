@@ -32,12 +32,19 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
+export MAX_ROUTING_LAYER = M7
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_RESULTS)/gsb_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_RESULTS)/gsb_slice_fast.lib
 
 # The platform assigns DONT_USE_CELLS with '=', so a plain setting here is lost.
 # DFFHQx4 has no scan twin and would otherwise take every flop.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# electrical repair
+# Every repair_design keeps 30% of the slew and capacitance limits in hand, for the coupling
+# that the estimates leave out on the long buses of the band.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
@@ -51,9 +58,11 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# The stock step sizes the core from every instance; floorplan.tcl derives the die
-# from the slice instead.
+# The stock step sizes the core from every instance; floorplan.tcl replaces it with the
+# die fixed at RTL freeze, four slices and five channels wide and half as tall.
 export CORE_UTILIZATION = 20
+export TOP_DIE_WIDTH = 416.88
+export TOP_DIE_HEIGHT = 208.44
 export TOP_CHANNEL = 10
 export TOP_SLICE_GRID_X = 0.768
 export TOP_SLICE_GRID_Y = 0.96
@@ -75,7 +84,6 @@ export TOP_M9_WIDTH = 4.0
 export TOP_M9_SPACING = 2.0
 export TOP_M9_PITCH = 20.0
 export TOP_STACKS_PER_CROSSING = 2
-export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.45
@@ -92,6 +100,8 @@ export SCAN_MAX_LENGTH = 350
 
 # timing repair, from the tree on
 export HOLD_SLACK_MARGIN = 15
+# the kit's hold cells, which DONT_USE_CELLS bars through *xp*, for the tree step's hold pass
+export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # clock tree
 # the project's trunk runs from the clock pin to the slices and the band's branches,
@@ -100,6 +110,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(SDC_FILE)
+
+# routing
 export MIN_CLK_ROUTING_LAYER = M6
 
 # final report

@@ -490,6 +490,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
 utl::info FLW 945 [format "clock branches balanced with %d buffers, mean arrival %.1f to %.1f ps" $inserted \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
+# A restitched link can load a flop that already drives a wide fanout past the slew limit.
+source [file join [file dirname [file normalize [info script]]] scan_restitch.tcl]
+estimate_parasitics -placement
+repair_design_helper
+
 # timing repair on the propagated tree
 estimate_parasitics -placement
 if {[env_var_equals CTS_SNAPSHOTS 1]} {
@@ -500,7 +505,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
-repair_timing_helper
+repair_timing_helper -setup
+
+# The kit's hold cells are freed for the hold pass alone, so that setup repair never
+# buffers with them. HB4xp67 gives about twice the delay of BUFx2 at FF.
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

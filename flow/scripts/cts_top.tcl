@@ -663,6 +663,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
 utl::info FLW 961 [format "clock branches balanced with %d buffers, mean arrival %.1f to %.1f ps" $inserted \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
+source [file join [file dirname [file normalize [info script]]] scan_restitch.tcl]
+
 # timing repair on the propagated tree
 estimate_parasitics -placement
 if {[env_var_equals CTS_SNAPSHOTS 1]} {
@@ -674,8 +676,11 @@ if {[env_var_equals CTS_SNAPSHOTS 1]} {
 # crosses the die to the reset synchronizers. The scan enable stays free from here on, as in
 # placement, so that shift paths get hold repair. Test mode is freed for repair_design alone,
 # since it opens reset paths that are false in both modes.
+# The update lanes cross the band to the far slices on M6, where the extraction of the first
+# routed top gave the 64-bit buses about half as much capacitance again as the estimate. Long
+# nets get a repeater every 120 um, and the repair keeps the flow's slew and capacitance margins.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length 120 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 
 # The flow's wire estimates put the first flops of the top's own chains up to 25 ps nearer
@@ -694,9 +699,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
-# Nearly every scan input sits under the hold margin, which takes about 1.5 buffers a flop
-# at the top, more than the stock fifth of the instance count.
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup
+
+# The kit's hold cells are freed for the hold pass alone, so that setup repair never
+# buffers with them. With BUFx2 alone, nearly every scan input took about 1.5 buffers,
+# more than the stock fifth of the instance count.
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

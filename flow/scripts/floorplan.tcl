@@ -134,25 +134,20 @@ set margin [expr {4 * $row_height}]
 
 if {$::env(DESIGN_NAME) eq "gsb_slice"} {
 
-  # size at the target utilization, taps included, macros excluded
-  set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
-  set aspect $::env(SLICE_ASPECT_RATIO)
-  set taps 0.0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {$macro_area + ($std_area + $taps) / $utilization}]
-    set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
-    set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-    set rows [expr {round($core_height / $row_height)}]
-    set taps [expr {$rows * (ceil($core_width / 50.0) + 3) * $tap_area}]
-  }
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
+  # The outline was fixed at RTL freeze; the utilization it gives is reported, not sized to.
+  set die_width $::env(SLICE_DIE_WIDTH)
+  set die_height $::env(SLICE_DIE_HEIGHT)
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set rows [expr {round($core_height / $row_height)}]
+  set taps [expr {$rows * (ceil($core_width / 50.0) + 3) * $tap_area}]
   initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
   source $::env(MAKE_TRACKS)
-  utl::info FLW 902 [format "slice cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $std_area $macro_area $core_width $core_height]
+  utl::info FLW 902 [format "slice cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $std_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($std_area + $taps) / ($core_width * $core_height - $macro_area)}]]
 
   # Four columns of three SRAMs, one column for each bank, activation SRAM at the north end.
   # The pins of a column face its logic corridor; the two middle columns stand back to back.
@@ -212,12 +207,15 @@ if {$::env(DESIGN_NAME) eq "gsb_slice"} {
 
 } else {
 
-  # die from the slice: four slices in a row, channels around them, the band below
+  # The die was fixed at RTL freeze from the slice: four slices in a row with channels around them, 2:1.
   lassign [master_size gsb_slice] slice_width slice_height
+  set die_width $::env(TOP_DIE_WIDTH)
+  set die_height $::env(TOP_DIE_HEIGHT)
+  set channel [expr {($die_width - 4 * $slice_width) / 5.0}]
+  if {$channel < $::env(TOP_CHANNEL) - $site_width || $channel > 12.0} {
+    utl::error FLW 906 [format "floorplan: channels of %.2f um do not fit a %.3f um slice" $channel $slice_width]
+  }
   set channel $::env(TOP_CHANNEL)
-  set die_width [snap_up [expr {4 * $slice_width + 5 * $channel}] $site_width]
-  set die_height [snap_up [expr {$die_width / 2.0}] $row_height]
-  set die_width [expr {2 * $die_height}]
   set band_height [expr {$die_height - $slice_height - 2 * $channel}]
   initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
