@@ -141,3 +141,106 @@ sign-off run.
        flags travel with its records.
      - ``test=apb_config_start``, and the sign-off fault
        ``tests/faults/start_taken_at_once.patch``, which the bench catches
+   * - C
+     - A reset of one domain alone starts a job or counts a done that nobody
+       requested. With the start toggle at 1, a core reset returns the core's
+       start reference to 0, or an APB reset that falls just before a ``pclk``
+       edge clears the toggle, whose path to the core can be a core cycle
+       faster than the reset flag's. The acknowledge, the done count and busy
+       cross the other way in the same manner. On the RTL as frozen the first
+       two passed, since the references are reloaded during either reset and
+       each event is taken behind its flag. A ``core_ready`` one core period
+       late let the APB side see busy fall before the reset, so a job cut by a
+       core reset 15 to 41 cycles after its START left ``ABORTED`` clear.
+     - serious
+     - The synchronized APB reset now falls one APB cycle ahead of the
+       toggle's clear, and a START fired at that edge is held two core cycles
+       behind the flag. ``ABORTED`` no longer depends on busy (F2). The
+       specification gives the order of every event against its flag.
+     - ``test=reset_crossing`` (a reset of one domain after each job, falling
+       50 to 300 ps before an edge, then 300 cycles with no START), and
+       the two ``+sync_late`` runs of ``tb/run.sh``, which delay the flags or
+       the events by one core period
+   * - D
+     - ``rst_n`` falling shortly before a ``clk`` edge cleared
+       ``gsb_rst_sync`` at once, so ``grid_ready`` and the other gated outputs
+       fell between edges and every synchronously reset register saw its reset
+       change inside its setup and hold window. The pin is constrained as
+       asynchronous, so static timing did not see it. ``presetn`` did the same
+       to ``apb_pready``.
+     - serious
+     - ``gsb_rst_sync`` samples both edges of its pin with two flip-flops
+       without a clear, and the registers and the port gating take that
+       output. The reset reaches the logic two or three edges after the pin
+       falls, which the minimum reset length counts. Test mode still passes
+       the pin straight through.
+     - every testbench run (no handshake output may change between edges of
+       its own clock), ``test=reset_crossing`` (resets 50 ps before an edge)
+   * - F1
+     - A START whose setup phase ends at the last APB edge before the core
+       reset is seen gets no PSLVERR and completes at the edge where the reset
+       is seen. The plan gave the abort decision and that START no order, so
+       ``HELD`` could be left set with no acknowledge to come. The RTL cleared
+       it one edge later, with ``ABORTED``.
+     - serious
+     - At every APB edge where the core is seen in reset, ``HELD`` is cleared
+       and ``ABORTED`` is set if ``HELD`` was set, a job was open or a START
+       completes at that edge. Such a START does not flip the toggle. The plan
+       lists every same-edge priority.
+     - ``test=reset_crossing`` (START setup phases ending in each APB cycle
+       from two before to four after the reset is seen, at three reset
+       phases, each with the exactly-one check) and its ``sync_late`` runs
+   * - F2
+     - A job taken eight core cycles before a core reset, with ``core_ready``
+       one core period late. The acknowledge cleared ``HELD`` before the
+       reset was seen, and busy was high for less than an APB period, so the
+       abort decision, which sampled busy, could miss the job.
+     - serious
+     - The core counts taken and finished jobs in Gray code, and the APB side
+       takes ``HELD``, ``DONE_COUNT`` and an open-job flag from one sample of
+       both counts. ``ABORTED`` is set from ``HELD`` and that flag, never from
+       busy. Every accepted START ends in exactly one of a ``DONE_COUNT`` step
+       or ``ABORTED``.
+     - ``test=reset_crossing`` (core resets 3 to 10 cycles after
+       ``grid_ready`` rises, at eight ``clk`` phases of the START) and its
+       ``sync_late`` runs
+   * - F3
+     - A job ending 9 to 16 core cycles before a core reset was counted in
+       ``DONE_COUNT`` and also set ``ABORTED``, or neither, because the count
+       and the abort decision used different samples. A job whose offsets had
+       ended but whose gradient drain was cut was counted as done.
+     - serious
+     - As F2, and a job is done only when its last offset word and the last
+       beat of its last gradient tile have both been accepted. The interface
+       gives the window in which either outcome may occur.
+     - ``test=reset_crossing`` (core resets reaching the core 9 to 16 cycles
+       after a job ends, at two START phases) and its two ``sync_late`` runs,
+       which put the flag or the counts first
+   * - F4
+     - At power-up with the clock starting late, the synchronizer flops are
+       random, so the gated outputs are unknown while ``rst_n`` is low and
+       the clock is stopped, and a reset that ends before the clock starts
+       leaves the core unreset.
+     - serious
+     - Assertion stays synchronous, since an asynchronous clear would move the
+       outputs between clock edges (D). The specification states the
+       power-up contract: each pin is held low for 40 ns from the first edge
+       of its clock, and the neighbours ignore the ports until the second
+       edge, or the third for the last outputs.
+     - ``scripts/xcheck_reset.sh`` (no control output unknown after reset
+       from an all-X start), every testbench run (both resets low while the
+       clocks start)
+   * - F5
+     - A reset of one domain with the other domain's clock stopped. With
+       ``clk`` stopped through an APB reset the core misses the flag and later
+       takes the cleared toggle as a START, and with ``pclk`` stopped through
+       a core reset ``HELD`` stays set.
+     - serious
+     - Both clocks must run from the fall of either reset pin until
+       ``apb_pready`` has risen and ``STATUS.CORE_RESET`` reads 0.
+     - none, a condition on the neighbours, which every testbench run meets
+   * - F6
+     - The port table described both resets as asserted asynchronously.
+     - minor
+     - The rows say that both edges are synchronized to the pin's clock.
+     - none

@@ -22,9 +22,10 @@ may fall in any cycle, so a source must not assume that it stays high. Every
 input is registered at its pin, and every output comes from a register, gated
 for the ready and valid outputs by the synchronized reset. ``drain_data`` and
 ``drain_last`` pass a multiplexer between the drain queue's slots, whose select
-is also a register, so no output depends on an input in the same cycle. The ready, valid and
-last outputs are known from the first cycle of reset, while ``drain_data`` and
-``offs_data`` mean nothing while their valid is low.
+is also a register, so no output depends on an input in the same cycle. The ready
+and valid outputs are known from the second ``clk`` edge with ``rst_n`` low, and
+the last outputs from the third, while ``drain_data`` and ``offs_data`` mean
+nothing while their valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,7 @@ Clock, reset, APB and test ports
      - in
      - 1
      - west
-     - core reset, active low, asynchronous assert
+     - core reset, active low, both edges synchronized to ``clk``
    * - ``pclk``
      - in
      - 1
@@ -152,7 +153,7 @@ Clock, reset, APB and test ports
      - in
      - 1
      - west
-     - APB reset, active low, asynchronous assert
+     - APB reset, active low, both edges synchronized to ``pclk``
    * - ``apb_paddr``
      - in
      - 12
@@ -454,7 +455,8 @@ phase.
    * - 2
      - ``ABORTED``
      - 0
-     - sticky, a core reset cut a running or held job, write 1 to clear
+     - sticky, a core reset ended an accepted START that had not been counted
+       in ``DONE_COUNT``, write 1 to clear
    * - 3
      - ``CORE_RESET``
      - follows the core
@@ -462,7 +464,8 @@ phase.
    * - 15:8
      - ``DONE_COUNT``
      - 0
-     - jobs whose last offset word was accepted, modulo 256
+     - jobs whose last offset word and last gradient beat were both accepted,
+       modulo 256
    * - others
      - zero
      - 0
@@ -474,8 +477,10 @@ acknowledge has returned, which takes at least four APB cycles even when the
 core is idle. The core takes a START when it has no job, or when its front end
 has taken every grid beat of the running job, and then copies the launch
 register into its own job registers. A job is done when its ``offs_last`` word
-is accepted. The done count crosses in Gray code, so ``DONE_COUNT`` counts every
-job even when several end within one APB cycle. ``BUSY`` is high while the core
+and the ``drain_last`` beat of its last pass have both been accepted. The done
+count crosses in Gray code, so ``DONE_COUNT`` counts every job even when several
+end within one APB cycle. Every START that is accepted without PSLVERR ends in
+exactly one of a ``DONE_COUNT`` step or ``ABORTED``, and jobs end in START order. ``BUSY`` is high while the core
 has a job, a queued record, a sample in flight, a drain or an offset word still
 to deliver. ``CORE_RESET`` is high while the core is in reset or sweeping.
 ``BUSY``, ``CORE_RESET`` and ``DONE_COUNT`` lag the core by two to four APB
@@ -587,16 +592,23 @@ Requests on one address or resource
    * - START while ``HELD``
      - PSLVERR, ignored. The held job is unchanged.
    * - START while the core is in reset or sweeping
-     - PSLVERR, ignored, while ``CORE_RESET`` reads 1. A START accepted in the
-       two to four APB cycles before the reset is seen is dropped when it is
-       seen, and ``ABORTED`` is set.
+     - PSLVERR, ignored, when ``CORE_RESET`` is 1 at the end of the setup
+       phase. A START accepted in the two to four APB cycles before the reset
+       is seen, or completing at the edge where it is first seen, is dropped
+       and ``ABORTED`` is set.
+   * - a job ends close to a core reset
+     - Exactly one of a ``DONE_COUNT`` step or ``ABORTED``. A job whose last
+       output is accepted 32 ns or more before ``rst_n`` falls is counted, and
+       one still open at the third ``clk`` edge after the fall is aborted.
+       Between the two, either outcome may occur.
    * - START in a transfer that spans an APB reset
      - Judged after the reset ends, on the reset values, like any other START.
    * - START whose acknowledge has not returned when the APB reset is asserted
      - A START that the core has taken runs, and one that it has not taken is
        dropped. No second job is created. A core without a job takes a START
        within six core cycles of the transfer, so a START accepted at least 12
-       core cycles before ``presetn`` falls on an idle core always runs.
+       core cycles before ``presetn`` falls on an idle core always runs, and one
+       that completes at the edge where ``apb_pready`` falls never runs.
    * - START while a job runs
      - Held until the front end has taken every grid beat of the running job,
        then taken. The running job keeps its own settings.
@@ -644,11 +656,24 @@ Requests on one address or resource
 Reset behaviour at the ports
 ----------------------------
 
-No port accepts a transfer while the logic behind it is in reset. ``rst_n`` and
-``presetn`` must each be held low for at least 40 ns. They may be asserted and
-released in any order and may overlap in any way. Edges below are counted from
-the first rising edge of the port's clock after the reset pin rises, and a
-synchronizer that resolves late adds one.
+No port accepts a transfer while the logic behind it is in reset, which for
+this purpose starts at edge 3 below. ``rst_n`` and ``presetn`` must each be held
+low for at least 40 ns counted from the first rising edge of the pin's own
+clock, which is at least 34 ``clk`` edges and four ``pclk`` edges. Both clocks
+must run from the fall of either pin until ``apb_pready`` has risen and
+``STATUS.CORE_RESET`` reads 0. The resets may be asserted and released in any
+order and may overlap in any way. Both edges of each pin pass through a
+two-flop synchronizer of the pin's own clock, so every output below changes only
+at a rising edge of its own clock. Edges are counted from the first rising edge
+of the port's clock after the reset pin changes, and a synchronizer that
+resolves late adds one.
+
+At power-up nothing is known until the clocks run. ``grid_ready``,
+``ograd_ready``, ``act_ready``, ``drain_valid``, ``offs_valid``,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are known, and low or 0,
+from the second rising edge of their clock with the pin low, and
+``drain_last`` and ``offs_last`` from the third. The neighbours must ignore
+these ports until then.
 
 .. list-table::
    :header-rows: 1
@@ -656,16 +681,26 @@ synchronizer that resolves late adds one.
 
    * - state
      - ports
+   * - after ``rst_n`` falls
+     - The core still runs at edges 1 and 2. ``grid_ready``, ``ograd_ready``,
+       ``act_ready``, ``drain_valid`` and ``offs_valid`` fall at edge 2, and the
+       registers take the reset at edge 3. A transfer at edge 1 or 2 is taken
+       and then lost with the rest of the core's state.
    * - core in reset or sweeping
      - ``grid_ready``, ``ograd_ready`` and ``act_ready`` are low, and
-       ``drain_valid`` and ``offs_valid`` are low. Each falls as ``rst_n`` is
-       asserted, and a beat in flight at that moment is lost.
+       ``drain_valid`` and ``offs_valid`` are low.
    * - after ``rst_n`` rises
      - The synchronizer releases the core at edge 2 and the slices at edge 3.
        The sweep and its margin take 132 cycles, and ``ograd_ready`` and
        ``act_ready`` rise at edge 136, so the first beat can be taken at edge
        137. ``grid_ready`` rises once a job has been taken. ``STATUS.CORE_RESET``
        reads 0 two to four APB cycles after the sweep ends.
+   * - after ``presetn`` falls
+     - The APB registers still run at ``pclk`` edges 1 and 2. ``apb_pready``
+       falls and ``apb_prdata`` becomes 0 at edge 2, and the registers take the
+       reset at edge 3. A transfer that completes at edge 1 or 2 takes effect
+       before the reset. A START at edge 1 runs if the core takes it before it
+       sees the reset, and a START at edge 2 never runs.
    * - APB in reset
      - ``apb_pready`` is low and ``apb_prdata`` is 0, so no transfer completes.
    * - after ``presetn`` rises
@@ -675,8 +710,14 @@ synchronizer that resolves late adds one.
        and completes at edge 4, like a transfer whose setup phase came then.
    * - core reset alone
      - All jobs, queued records, loaded tiles, drains and pending offsets are
-       lost. A held START is dropped, ``ABORTED`` is set if a job was held or the
-       core was busy, and ``DONE_COUNT`` keeps its value and counts no false done.
+       lost. A held START is dropped. ``ABORTED`` is set if a START was held,
+       or a job taken by the core had not been counted in ``DONE_COUNT``, when
+       the APB side sees the reset. ``DONE_COUNT`` keeps its value and counts
+       no false done. No job starts until a START is accepted
+       after the sweep.
    * - APB reset alone
      - The core goes on with its jobs and the streams are unaffected. The
-       registers return to their reset values and no false START is created.
+       registers return to their reset values, no false START is created and
+       ``DONE_COUNT`` counts no job that ended before the reset. A job that the
+       core took before the reset and that ends after it is counted, or sets
+       ``ABORTED`` if a core reset cuts it.

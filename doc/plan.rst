@@ -829,15 +829,20 @@ least 4.0.
 Resets
 ------
 
-The core reset ``rst_n`` and the APB reset ``presetn`` are active low and
-asserted asynchronously. Each passes through a ``gsb_rst_sync`` in its own
-domain, which asserts at once and releases on the second edge of that domain's
-clock after the pin rises. In test mode the pin drives the reset directly so
-that scan capture controls it. All other registers take the synchronized reset
+The core reset ``rst_n`` and the APB reset ``presetn`` are active low. Each is
+sampled by a ``gsb_rst_sync`` of its own domain, two flip-flops without an
+asynchronous clear, so the assertion and the release both reach the logic at the
+second rising edge of that domain's clock after the pin changes, or at the third
+when the first flip-flop resolves late. Assertion is synchronous because a
+ready output must change only at a clock edge, so nothing is reset while the
+clock is stopped. In test mode the pin drives the reset directly so that scan
+capture controls it. All other registers take the synchronized reset
 synchronously, or have no reset (data registers and the synchronizers of the
 crossings, so that each side sees the other's true state from its first cycle
 out of reset). The slices receive the top's synchronized core reset through a
-register in ``gsb_ctrl`` and register it once more on entry.
+register in ``gsb_ctrl`` and register it once more on entry. Every register and
+clock gate therefore sees its reset change only at an edge of its own clock,
+which static timing checks like any other path.
 
 After the core reset is released, the slices write zero to all 128 addresses of
 their eight gradient SRAMs (``SWEEP_CYCLES`` = 128, both halves in parallel),
@@ -846,8 +851,10 @@ and the top clears both offset SRAMs in the same way. The top counts
 start, before it raises its internal ready. While the core is in reset or
 sweeping, ``grid_ready``, ``ograd_ready`` and ``act_ready`` are low, and
 ``drain_valid`` and ``offs_valid`` are low. Each of these outputs is its register
-gated by the synchronized reset, so it falls as soon as ``rst_n`` is asserted.
-While the APB domain is in reset, ``apb_pready`` is low and ``apb_prdata`` is 0.
+gated by the synchronized reset, so it falls at the edge where the reset reaches
+the core, one edge before the registers take it, and no transfer is accepted by
+logic in reset. While the APB domain is in reset, ``apb_pready`` is low and
+``apb_prdata`` is 0, gated in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -858,37 +865,164 @@ While the APB domain is in reset, ``apb_pready`` is low and ``apb_prdata`` is 0.
    * - core alone
      - Every job, queued record, loaded tile, drain in flight and pending offset
        is lost, and the sweep clears all gradient and offset SRAMs. The APB side
-       sees the core in reset through its synchronizer, from the reset until the
-       sweep ends, and ``STATUS.CORE_RESET`` stays set for that whole time. A
-       START that is held and not yet taken is dropped, and if a job was held or
-       the core was busy, ``STATUS.ABORTED`` is set. A START written while
-       ``CORE_RESET`` is set, in the sweep as well as in the reset, gets PSLVERR
-       and is ignored. The core reloads its start reference while it is in
-       reset or sweeping, and the APB side ignores the core's acknowledge and
-       done toggles while it sees the core in reset, so no false start or done
-       is created.
+       sees the core in reset through its synchronizer of ``core_ready``, from
+       the reset until the sweep ends, and ``STATUS.CORE_RESET`` stays set for
+       that whole time. Every START that the APB side accepted ends in exactly
+       one of a ``DONE_COUNT`` step or ``STATUS.ABORTED``, as the next section
+       describes. A START written while ``CORE_RESET`` is set, in the sweep as
+       well as in the reset, gets PSLVERR and is ignored. The core reloads its
+       start reference while it is in reset or sweeping, and the APB side
+       ignores the core's take and done changes while it sees the core in
+       reset, so no false start or done is created.
    * - APB alone
      - The APB registers return to their reset values (``CONFIG`` = 0, no START
        held, ``ABORTED`` clear, ``DONE_COUNT`` = 0). The core goes on with its
        jobs and streams. While the APB side is in reset the core reloads its
-       start reference every cycle, and the start toggle reaches the core two
-       cycles behind the reset state, so its return to 0 creates no start. A job
-       that ends while the APB side is in reset is not counted.
+       start reference every cycle, and the start toggle returns to 0 one APB
+       cycle after the reset reaches the APB registers, so its return creates no
+       start. A job that ends while the APB side is in reset is not counted.
    * - both
      - Both take effect. The resets may overlap in any way and be released in
        either order.
 
-Each reset must be held low for at least 40 ns, which is four APB periods and 34
-core periods. The length is set by the slowest clock. A pulse of 40 ns spans at
-least three rising edges of ``pclk`` and 34 of ``clk``, so every register with a
-synchronous reset sees it on several edges even when ``test_mode`` routes the
-pin past its synchronizer. In the functional mode the design needs less,
-because each reset is stretched before the other domain samples it. The core
-reset holds the core's ready low until the sweep ends, at least 135 core cycles
-(159 ns) after ``rst_n`` rises, and the APB reset stays asserted for two
-``pclk`` periods after ``presetn`` rises. The shortest pulse then needs only the
-minimum pulse width of the synchronizer flops. No port accepts a transfer while
-the logic behind it is in reset.
+Order at the crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each side learns of the other's reset from a flag that crosses through its own
+``gsb_sync``: the synchronized APB reset into the core, and ``core_ready`` into
+the APB domain. The maximum delay on the crossings lets two paths differ by one
+core period, so an event can reach a synchronizer up to one core period ahead of
+the flag that should mask it. Every event is therefore taken only when the flag
+is known to be ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - order
+   * - start toggle returns to 0 in an APB reset
+     - The toggle is cleared one APB cycle (10 ns) after the synchronized APB
+       reset falls, so the flag reaches the core at least seven core cycles
+       ahead of it.
+   * - START fired at the edge where the synchronized APB reset falls
+     - The toggle and the flag change at the same edge. The core takes the
+       toggle two cycles after its synchronizer, so the flag masks it and the
+       START is dropped.
+   * - take and done counts return to 0 in a core reset
+     - They change at the same core edge as ``core_ready``. The APB side takes
+       them one APB cycle after their synchronizer, and the flag reaches it at
+       most one APB edge later than they do, so the change is never counted.
+
+Job accounting
+~~~~~~~~~~~~~~
+
+The core counts the jobs that it takes and the jobs that it finishes, seven
+bits each, and both counts cross in Gray code. A job is finished when its last
+offset word and the last beat of its last gradient tile have both been taken,
+in whichever order the two streams deliver them. At every APB edge where the
+core is not seen in reset, the APB side uses one sample of both counts for
+three things: a change of the take count clears ``HELD``, the step of the done
+count is added to ``DONE_COUNT``, and a register ``jobs_open`` is set when the
+two counts differ. Because all three come from the same sample, a job that
+``HELD`` no longer shows is either counted as done or still open. Every open
+job has a record in the 64-record queue or a pass beyond it, so fewer than 80
+jobs can be open, the seven-bit difference never wraps, and an assertion in
+``gsb_cdc`` bounds it at 100.
+
+At every APB edge where the core is seen in reset, ``HELD`` and ``jobs_open``
+are cleared and ``ABORTED`` is set if ``HELD`` or ``jobs_open`` was set, or if a
+START completes at that edge. Take and done changes are ignored at those edges.
+Every START that the APB side accepts therefore ends in exactly one of a
+``DONE_COUNT`` step or ``ABORTED``. The same-edge priorities are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - events at one edge
+     - result
+   * - START completes, core seen in reset
+     - The START is aborted. The toggle does not flip, ``HELD`` stays 0 and
+       ``ABORTED`` is set. Its setup phase ended before the reset was seen, so
+       it got no PSLVERR.
+   * - take or done change, core seen in reset
+     - The change is ignored, and the references follow it.
+   * - ``ABORTED`` set and its write-1-to-clear
+     - The set wins.
+   * - START pending in the core, core's flag from either reset low
+     - The core reloads its start reference and takes nothing.
+   * - start take and core reset in the core
+     - The reset wins and the take count stays 0.
+
+``STATUS.BUSY`` is not used for the abort decision, because a job taken a few
+cycles before the reset can raise busy for less than one APB period. ``jobs_open``,
+the edge references and the delay stage after the synchronizers have no reset
+and follow the core every cycle, so after an APB reset they show the core's
+jobs, and a job taken before that reset still ends in a ``DONE_COUNT`` step or
+``ABORTED``. The launch register and the registers of ``gsb_rst_sync`` have no
+reset either.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 40 ns counted from the first rising
+edge of its own clock, which is at least 34 rising edges of ``clk`` for
+``rst_n`` and four of ``pclk`` for ``presetn``. Both clocks must run, at their
+specified periods, from the fall of either pin until ``apb_pready`` has risen
+and ``STATUS.CORE_RESET`` reads 0, because each reset reaches the other domain
+only through a synchronizer of that domain's clock. The design needs less than
+40 ns, as the table shows, and the margin covers a reset whose clocks run at
+the 10 ns shift period, where test mode routes the pins straight to the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - requirement
+     - ``rst_n``
+     - ``presetn``
+   * - registers take the reset
+     - synchronized reset low at one core edge
+     - synchronized reset low at one APB edge
+   * - other domain masks the crossing events
+     - nothing more, since ``core_ready`` stays low until the sweep ends, at
+       least 134 core cycles (158 ns, 15 APB cycles) after the reset reaches
+       the core
+     - synchronized reset low for two APB cycles, so that the core reloads its
+       start reference until the toggle's return to 0 has passed its
+       synchronizer, its two delay cycles and the crossing skew (about 16 ns)
+   * - clearing sweep
+     - follows the release and holds the ports low for 136 core cycles, and a
+       reset inside it starts it again, so it adds nothing to the pulse
+     - not affected
+   * - synchronizer
+     - one edge more than the above, since the first may resolve late
+     - one edge more than the above
+   * - needed
+     - pin low across two core edges, 3 core periods (3.6 ns) with the
+       flip-flop's setup and hold
+     - pin low across three APB edges, 3 APB periods (30 ns) with the
+       flip-flop's setup and hold
+   * - specified
+     - 40 ns (34 core periods, 4 APB periods)
+     - 40 ns (4 APB periods, 34 core periods)
+
+From the fall of ``rst_n`` the core runs for two more edges, or three, and the
+ports are ready again 136 edges after the release. From the fall of
+``presetn`` the APB registers run for two more edges, or three, and
+``apb_pready`` rises three edges after the release.
+
+At power-up every flip-flop, the synchronizers included, starts at a random
+value, and nothing is known until the clock runs. The gated ready and valid
+outputs, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are known from the
+second rising edge of their clock with the pin low, and ``drain_last`` and
+``offs_last`` from the third. The neighbours must ignore the ports until then,
+and a reset that ends before its clock has given 40 ns of edges leaves the
+domain unreset. An asynchronous clear in ``gsb_rst_sync`` would make the outputs
+known without a clock, but it would also move them between clock edges, so it
+is not used.
 
 Clocks and modes
 ----------------
@@ -918,14 +1052,16 @@ met at the SS corner (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 variation and twice that on the SRAM macros, whose only timing view is typical.
 The two modes are ``func`` and ``shift``, and capture uses the functional clocks.
 
-The crossings between the domains are the start toggle, the acknowledge toggle,
-the done count in Gray code, the busy bit and the two resets, each through a
-two-flop ``gsb_sync``. The launch register is a qualified crossing. It loads on
-the START write, stays still until the acknowledge returns, and the core copies
-it only when it takes the start. The paths between the domains, and from
-``rst_n`` and ``presetn``, are bounded by ``set_max_delay -ignore_clock_latency``
-of one core period of the mode (1.176 ns in ``func``, 10 ns in ``shift``) and
-excluded from hold checks.
+The crossings between the domains are the start toggle, the counts of taken
+and finished jobs in Gray code, the busy bit, ``core_ready`` and the synchronized
+APB reset, each through a two-flop ``gsb_sync``, and the two reset pins, each
+through the ``gsb_rst_sync`` of its domain. The order in which they are taken is
+given in the section on resets. The launch register is a qualified crossing. It
+loads on the START write, stays still until the core's take is seen, and the
+core copies it only when it takes the start. The paths between the domains, and
+from ``rst_n`` and ``presetn``, are bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period of the mode (1.176 ns in ``func``,
+10 ns in ``shift``) and excluded from hold checks.
 
 Every register group with an enable has an integrated clock gate whose test
 enable is ``scan_en``. Full scan uses chains of at most 350 flops, each in one
@@ -933,6 +1069,10 @@ clock domain. The top has 80 chains, of which 0 to 15 are its own and
 16+16s to 31+16s pass through slice ``s``, 16 chains a slice, so each level holds
 at most 16 x 350 = 5,600 scan flops. Scan flops replace plain ones after
 floorplan, and the chains are stitched by location after global placement.
+Once the clock tree is built, each chain is stitched again in the same flops,
+from the same first to the same last flop, nearest flop first with 10 um added
+to a link between two leaf buffers, so that few scan paths see the skew between
+leaf clusters.
 
 SLVT cells are used only where slack needs them and make up at most 32% of the
 cells. All other cells, flip-flops included, are LVT.
@@ -977,9 +1117,12 @@ utilization at an aspect ratio of 1.58, and a margin of four rows (1.08 um)
 surrounds it. Utilization is the standard-cell area, taps included, over the
 core area less the macros' own area. The die is four slices and five channels
 wide and half as tall, and the band takes the height that remains below the
-slices and the channel above them. The floorplan step repeats this derivation
-from the synthesized netlist in every run. The table gives the figures of the
-runs at depth 6, each with the flow stage that produced it.
+slices and the channel above them. The outline was derived this way from the
+synthesized netlists at RTL freeze and is fixed from then on: the floorplan step
+takes the slice outline (91.692 x 143.640 um) and the die (416.88 x 208.44 um)
+as numbers from the flow configuration, and reports the utilization that each
+new netlist gives inside them. The table gives the derivation, each figure with
+the flow stage that produced it at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1137,7 +1280,12 @@ Layers and reserved tracks
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 Clock trunks above the leaf buffers run on M5 and M6 in a slice and on M6 and M7
-at the top.
+at the top. A trunk net leaves its layers only to reach its own pins. The clock
+pins of the buffers and gates it drives are on M1, so each pin takes a via stack
+up to the trunk layers and may need a short jog on M2 to M4 (M5 at the top) to
+reach a free track. Such shapes must lie within 1 um of the pin, nearly four
+cell rows, which covers the stack and one jog. All other trunk wiring is on the
+trunk layers.
 
 Every fifth M6 track over each slice is kept free of the slice's shapes for the
 top's routing, and every fourth M7 track over the block is kept free for the

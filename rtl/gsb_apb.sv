@@ -21,7 +21,8 @@ module gsb_apb
   output logic [3:0]  launch_passes_m1,
   output logic        launch_align,
   input  logic        ack_event,
-  input  logic [3:0]  done_delta,
+  input  logic [6:0]  done_delta,
+  input  logic        jobs_open,
   input  logic        core_busy,
   input  logic        core_reset
 );
@@ -71,12 +72,17 @@ module gsb_apb
   // start
   logic start_accept;
   logic start_fire;
+  logic start_launch;
   logic pslverr_q;
   logic held;
   logic aborted;
   logic launch_clk;
 
   assign start_fire = complete & start_accept;
+
+  // A START judged before the core reset was seen but completing at the edge where it is seen is
+  // aborted there and its toggle is not flipped, so the abort does not rely on the core dropping it.
+  assign start_launch = start_fire & ~core_reset;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -90,9 +96,9 @@ module gsb_apb
       pready_q <= 1'b1;
       start_accept <= capture & start_write & ~held & ~core_reset;
       pslverr_q <= capture & start_write & (held | core_reset);
-      start_toggle <= start_toggle ^ start_fire;
-      held <= start_fire | (held & ~ack_event & ~core_reset);
-      aborted <= (core_reset & (held | core_busy))
+      start_toggle <= start_toggle ^ start_launch;
+      held <= start_launch | (held & ~ack_event & ~core_reset);
+      aborted <= (core_reset & (held | jobs_open | start_fire))
                | (aborted & ~(complete & pwrite & (paddr == ADDR_STATUS) & pwdata[2]));
     end
   end
@@ -100,7 +106,7 @@ module gsb_apb
   // the launch register stays still from the toggle until the core's acknowledge
   gsb_clock_gate u_gate_launch (
     .clk    (pclk),
-    .enable (start_fire),
+    .enable (start_launch),
     .scan_en(scan_en),
     .gclk   (launch_clk)
   );
@@ -117,7 +123,7 @@ module gsb_apb
 
   gsb_clock_gate u_gate_done (
     .clk    (pclk),
-    .enable ((done_delta != 4'd0) | ~rst_n),
+    .enable ((done_delta != 7'd0) | ~rst_n),
     .scan_en(scan_en),
     .gclk   (done_clk)
   );
@@ -175,5 +181,7 @@ module gsb_apb
   // checks
   no_fire_while_held: assert property (@(posedge pclk) disable iff (!rst_n)
     !(start_fire && held));
+  no_event_in_core_reset: assert property (@(posedge pclk) disable iff (!rst_n)
+    !core_reset || (!ack_event && (done_delta == 7'd0)));
 
 endmodule

@@ -9,7 +9,8 @@ module gsb_cdc (
   input  logic [3:0] launch_passes_m1,
   input  logic       launch_align,
   output logic       ack_event,
-  output logic [3:0] done_delta,
+  output logic [6:0] done_delta,
+  output logic       jobs_open,
   output logic       core_busy,
   output logic       core_reset,
 
@@ -31,10 +32,12 @@ module gsb_cdc (
   logic [1:0] start_delay;
   logic start_ref;
   logic reload;
-  logic ack_toggle;
-  logic [3:0] done_count;
-  logic [3:0] done_next;
-  logic [3:0] done_gray;
+  logic [6:0] take_count;
+  logic [6:0] take_next;
+  logic [6:0] take_gray;
+  logic [6:0] done_count;
+  logic [6:0] done_next;
+  logic [6:0] done_gray;
 
   gsb_sync #(
     .WIDTH(1)
@@ -54,8 +57,9 @@ module gsb_cdc (
     .q    (apb_alive)
   );
 
-  // an APB reset returns the toggle to 0, and two more cycles keep that change behind the
-  // reset status, whose path may be a cycle slower
+  // The APB side clears the toggle one APB cycle after its reset flag falls. A START fired at the
+  // edge where the flag falls changes the toggle with it, and two more cycles keep that change behind
+  // the flag, whose path may be a cycle slower, so the START is dropped every time.
   always_ff @(posedge clk) begin
     start_delay <= {start_delay[0], start_sync};
   end
@@ -75,29 +79,34 @@ module gsb_cdc (
   assign job_passes_m1 = launch_passes_m1;
   assign job_align = launch_align;
 
-  // jobs can finish faster than the APB clock samples, and their count crosses in Gray code,
-  // where one bit changes per job and the crossing's delay bound keeps the changes in order
-  assign done_next = done_count + 4'(job_done);
+  // Taken and finished jobs both cross as Gray counts, one bit per job, which the crossing's delay
+  // bound keeps in order. The APB side reads the jobs still open as their difference, from the
+  // same sample that clears HELD and adds to DONE_COUNT, so the three always agree.
+  assign take_next = take_count + 7'(start_take);
+  assign done_next = done_count + 7'(job_done);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      ack_toggle <= 1'b0;
-      done_count <= 4'd0;
-      done_gray <= 4'd0;
+      take_count <= 7'd0;
+      take_gray <= 7'd0;
+      done_count <= 7'd0;
+      done_gray <= 7'd0;
     end else begin
-      ack_toggle <= ack_toggle ^ start_take;
+      take_count <= take_next;
+      take_gray <= take_next ^ (take_next >> 1);
       done_count <= done_next;
       done_gray <= done_next ^ (done_next >> 1);
     end
   end
 
   // apb side
-  logic       core_alive;
-  logic [5:0] core_status;
-  logic [5:0] status_delay;
-  logic       ack_ref;
-  logic [3:0] done_seen;
-  logic [3:0] done_ref;
+  logic        core_alive;
+  logic [14:0] core_status;
+  logic [14:0] status_delay;
+  logic [6:0]  take_seen;
+  logic [6:0]  take_ref;
+  logic [6:0]  done_seen;
+  logic [6:0]  done_ref;
 
   gsb_sync #(
     .WIDTH(1)
@@ -109,37 +118,41 @@ module gsb_cdc (
   );
 
   gsb_sync #(
-    .WIDTH(6)
+    .WIDTH(15)
   ) u_sync_core_status (
     .clk  (pclk),
     .rst_n(1'b1),
-    .d    ({busy, done_gray, ack_toggle}),
+    .d    ({busy, done_gray, take_gray}),
     .q    (core_status)
   );
 
-  // a core reset disturbs the toggle, the count and busy on the core edge that drops
-  // core_ready, and they are taken one cycle after it
+  // a core reset disturbs the counts and busy on the core edge that drops core_ready, and they
+  // are taken one cycle after it
   always_ff @(posedge pclk) begin
     status_delay <= core_status;
   end
 
-  for (genvar i = 0; i < 4; i++) begin : gray_to_binary
-    assign done_seen[i] = ^status_delay[4:i+1];
+  for (genvar i = 0; i < 7; i++) begin : gray_to_binary
+    assign take_seen[i] = ^status_delay[6:i];
+    assign done_seen[i] = ^status_delay[13:i+7];
   end
 
-  // edge references follow every cycle, and events count only while the core runs
+  // references and the open flag follow every cycle, and events count only while the core runs
   always_ff @(posedge pclk) begin
-    ack_ref <= status_delay[0];
+    take_ref <= take_seen;
     done_ref <= done_seen;
+    jobs_open <= core_alive & (take_seen != done_seen);
   end
 
-  assign ack_event = (status_delay[0] ^ ack_ref) & core_alive;
-  assign done_delta = (done_seen - done_ref) & {4{core_alive}};
-  assign core_busy = status_delay[5];
+  assign ack_event = (take_seen != take_ref) & core_alive;
+  assign done_delta = (done_seen - done_ref) & {7{core_alive}};
+  assign core_busy = status_delay[14];
   assign core_reset = ~core_alive;
 
   // checks
   take_pending: assert property (@(posedge clk) disable iff (!rst_core_n)
     !start_take || start_pending);
+  open_bound: assert property (@(posedge clk) disable iff (!rst_core_n)
+    7'(take_count - done_count) < 7'd100);
 
 endmodule

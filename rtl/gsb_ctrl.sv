@@ -31,6 +31,10 @@ module gsb_ctrl
   input  logic       offs_written,
   input  logic [1:0] offs_drained,
 
+  input  logic       offs_job_end,
+  input  logic       drain_tile_end,
+  output logic       job_done,
+
   input  logic       units_busy,
   output logic       busy
 );
@@ -171,6 +175,39 @@ module gsb_ctrl
 
   assign drain_request = drain_pending != 2'd0;
 
+  // jobs delivered on both output streams
+  // A job is done once its last offset word and the last beat of its last tile have both been
+  // taken. The two streams run independently, so each keeps its own count of finished jobs and
+  // the done pulse follows the one behind.
+  logic [3:0]        tile_last_pass;
+  logic [2:0]        tile_write;
+  logic [2:0]        tile_read;
+  logic              drain_job_end;
+  logic signed [3:0] offs_lead;
+
+  assign drain_job_end = drain_tile_end & tile_last_pass[tile_read[1:0]];
+  assign job_done = (offs_job_end & drain_job_end)
+                  | (offs_job_end & (offs_lead < 0))
+                  | (drain_job_end & (offs_lead > 0));
+
+  always_ff @(posedge clk) begin
+    if (pass_done) begin
+      tile_last_pass[tile_write[1:0]] <= head_last_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_write <= 3'd0;
+      tile_read <= 3'd0;
+      offs_lead <= 4'sd0;
+    end else begin
+      tile_write <= tile_write + 3'(pass_done);
+      tile_read <= tile_read + 3'(drain_tile_end);
+      offs_lead <= offs_lead + 4'(offs_job_end) - 4'(drain_job_end);
+    end
+  end
+
   // status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,6 +228,12 @@ module gsb_ctrl
     !drain_done || !grad_clean[drain_done_half]);
   offs_count: assert property (@(posedge clk) disable iff (!rst_n)
     !offs_written || (offs_outstanding != 6'd0));
+  tiles_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    3'(tile_write - tile_read) <= 3'd4);
+  tile_ended: assert property (@(posedge clk) disable iff (!rst_n)
+    !drain_tile_end || (tile_write != tile_read));
+  stream_lead: assert property (@(posedge clk) disable iff (!rst_n)
+    (offs_lead > -4'sd7) && (offs_lead < 4'sd7));
   quiet_sweep: assert property (@(posedge clk) disable iff (!rst_n)
     core_ready_q || !(go || drain_take || tile_done));
 

@@ -8,14 +8,11 @@ module gsb_rst_sync (
   logic meta;
   logic released;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      meta <= 1'b0;
-      released <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      released <= meta;
-    end
+  // The assertion is synchronized as well as the release, so the registers and the port gating see
+  // the reset change only at a clock edge. The clock must run while the pin is low.
+  always_ff @(posedge clk) begin
+    meta <= rst_n_in;
+    released <= meta;
   end
 
   // in test mode the pin drives reset directly so that scan capture controls it

@@ -67,7 +67,7 @@ module gsb_top
   assign scan_out[TOP_OWN_SCAN_CHAINS-1:0] = '0;
 
   // stream handshakes
-  // the reset term takes effect as soon as rst_n falls, before the registers reset on the next edge
+  // the reset term drops the outputs at the edge before the registers take the reset
   logic grid_ready_q;
   logic ograd_ready_q;
   logic act_ready_q;
@@ -86,7 +86,8 @@ module gsb_top
   logic [3:0] launch_passes_m1;
   logic       launch_align;
   logic       ack_event;
-  logic [3:0] done_delta;
+  logic [6:0] done_delta;
+  logic       jobs_open;
   logic       status_busy;
   logic       status_core_reset;
   logic       start_pending;
@@ -116,6 +117,7 @@ module gsb_top
     .launch_align     (launch_align),
     .ack_event        (ack_event),
     .done_delta       (done_delta),
+    .jobs_open        (jobs_open),
     .core_busy        (status_busy),
     .core_reset       (status_core_reset)
   );
@@ -131,6 +133,7 @@ module gsb_top
     .launch_align     (launch_align),
     .ack_event        (ack_event),
     .done_delta       (done_delta),
+    .jobs_open        (jobs_open),
     .core_busy        (status_busy),
     .core_reset       (status_core_reset),
     .core_ready       (core_ready),
@@ -238,6 +241,8 @@ module gsb_top
   logic       drain_done_half;
   logic       offs_written;
   logic [1:0] offs_drained;
+  logic       offs_job_end;
+  logic       drain_tile_end;
   logic       drain_busy;
   logic       offset_busy;
 
@@ -266,6 +271,9 @@ module gsb_top
     .drain_done_half (drain_done_half),
     .offs_written    (offs_written),
     .offs_drained    (offs_drained),
+    .offs_job_end    (offs_job_end),
+    .drain_tile_end  (drain_tile_end),
+    .job_done        (job_done),
     .units_busy      (frontend_busy | wqueue_busy | dispatch_busy | drain_busy | offset_busy),
     .busy            (core_busy)
   );
@@ -318,6 +326,8 @@ module gsb_top
     .busy        (drain_busy)
   );
 
+  assign drain_tile_end = drain_valid_q & drain_ready & drain_last;
+
   // offset gradients
   logic [SLICES-1:0] slice_offs_valid;
   logic [255:0]      slice_offs_data;
@@ -340,7 +350,7 @@ module gsb_top
     .offs_ready      (offs_ready),
     .offs_data       (offs_data),
     .offs_last       (offs_last),
-    .job_done        (job_done),
+    .job_done        (offs_job_end),
     .busy            (offset_busy)
   );
 

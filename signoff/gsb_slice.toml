@@ -48,7 +48,7 @@ model = ["rtl/model/fakeregfile_64x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain ones after floorplan and the chains are stitched after global placement"
+reason = "scan flops replace plain ones after floorplan, and the chains are stitched after global placement and stitched again after the clock tree"
 
 [power]
 mode = "func"

@@ -80,7 +80,7 @@ lib = { slow = "$slice/gsb_slice_slow.lib", typical = "$slice/gsb_slice_typical.
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain ones after floorplan and the chains are stitched after global placement"
+reason = "scan flops replace plain ones after floorplan, and the chains are stitched after global placement and stitched again after the clock tree"
 
 [[crossing]]
 scheme = "reset"
@@ -96,8 +96,8 @@ reason = "test mode passes the reset pins straight to the registers so that the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.start_toggle", "u_cdc.ack_toggle", "u_cdc.done_gray", "u_ctrl.busy", "u_ctrl.core_ready", "u_rst_apb.released"]
-reason = "the start and acknowledge toggles, the Gray-coded done count, busy, core_ready and the synchronized APB reset each cross through a two-flop gsb_sync, and each side takes the other's events at least a cycle behind the other's reset flag, whose path may be one core period slower"
+from = ["u_apb.start_toggle", "u_cdc.take_gray", "u_cdc.done_gray", "u_ctrl.busy", "u_ctrl.core_ready", "u_rst_apb.released"]
+reason = "the start toggle, the Gray-coded counts of taken and finished jobs, busy, core_ready and the synchronized APB reset each cross through a two-flop gsb_sync, one bit of a count changes per core cycle at most, and each side takes the other's events at least a cycle behind the other's reset flag, whose path may be one core period slower"
 
 [[crossing]]
 scheme = "qualified"

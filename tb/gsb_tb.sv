@@ -35,6 +35,13 @@ module gsb_tb;
   localparam int APB_LOW_EDGES = 3;
   localparam int APB_HIGH_EDGES = 5;
 
+  // edges of a port's clock after its reset pin falls through which the logic may still run: the
+  // synchronizer takes the reset at edge 2, or at edge 3 when it resolves late
+  localparam int ASSERT_EDGES = 3;
+
+  // core cycles after a reset of one domain alone in which nothing may start without a START
+  localparam int IDLE_CYCLES = 300;
+
   localparam int STALL_CYCLES = 20000;
   localparam int TAKE_CYCLES = 12;
 
@@ -194,6 +201,10 @@ module gsb_tb;
   realtime done_ns [0:MAX_EVENTS-1];
   int done_total = 0;
 
+  // set while the core is idle with no START accepted, so that grid_ready must stay low
+  bit idle_watch = 1'b0;
+  string idle_what = "";
+
   // reset history, written by the reset tasks
   realtime core_fall_ns [0:MAX_EVENTS-1];
   int core_resets = 0;
@@ -229,7 +240,8 @@ module gsb_tb;
   bit apb_started = 1'b0;
 
   logic [11:0] unmapped [0:4] = '{12'h010, 12'h014, 12'h100, 12'h800, 12'hFFC};
-  int done_delays [0:5] = '{0, 3, 7, 12, 20, 30};
+  int done_delays [0:6] = '{0, 0, 3, 7, 12, 20, 30};
+  real outcome_delays [0:2] = '{0.3, 4.1, 7.9};
 
   // failures
   int errors = 0;
@@ -333,10 +345,10 @@ module gsb_tb;
       release_edges = 0;
       ograd_ready_seen = 1'b0;
       act_ready_seen = 1'b0;
-      if ((core_started || rst_low_edges > 2) && (grid_ready !== 1'b0 || ograd_ready !== 1'b0 || act_ready !== 1'b0))
-        fail("a ready output is not low while rst_n is low");
-      if ((core_started || rst_low_edges > 2) && (drain_valid !== 1'b0 || offs_valid !== 1'b0))
-        fail("drain_valid or offs_valid is not low while rst_n is low");
+      if (rst_low_edges > ASSERT_EDGES && (grid_ready !== 1'b0 || ograd_ready !== 1'b0 || act_ready !== 1'b0))
+        fail($sformatf("a ready output is not low %0d edges after rst_n fell", rst_low_edges));
+      if (rst_low_edges > ASSERT_EDGES && (drain_valid !== 1'b0 || offs_valid !== 1'b0))
+        fail($sformatf("drain_valid or offs_valid is not low %0d edges after rst_n fell", rst_low_edges));
     end else begin
       rst_low_edges = 0;
       if (release_edges < NO_LIMIT)
@@ -397,14 +409,14 @@ module gsb_tb;
       stream_progress_ns = $realtime;
       if (offs_next >= offs_total)
         fail($sformatf("extra offset word after the %0d that the model gives", offs_total));
-      else begin
+      else
         check_offs_word(offs_next);
-        if (offs_last_mem[offs_next] && done_total < MAX_EVENTS) begin
-          done_ns[done_total] = $realtime;
-          done_total++;
-        end
-      end
       offs_next++;
+    end
+
+    if (idle_watch && grid_ready !== 1'b0) begin
+      fail($sformatf("grid_ready is high %s, with no START since", idle_what));
+      idle_watch = 1'b0;
     end
 
     // sources taken at this edge
@@ -438,12 +450,17 @@ module gsb_tb;
            offs_next >= offs_base[jobs_complete + 1]) begin
       jobs_complete++;
       complete_ns = $realtime;
+      if (done_total < MAX_EVENTS) begin
+        done_ns[done_total] = $realtime;
+        done_total++;
+      end
     end
 
     // replay from the first unfinished job after a core reset
     rewound = 1'b0;
     if (rewind_done != rewind_request) begin
       rewind_done = rewind_request;
+      jobs_complete = rewind_job;
       grid_next = grid_base[rewind_job];
       ograd_next = ograd_base[rewind_job];
       act_next = act_base[rewind_job];
@@ -532,10 +549,10 @@ module gsb_tb;
     if (!presetn) begin
       preset_low_edges++;
       preset_high_edges = 0;
-      if ((apb_started || preset_low_edges > 2) && apb_pready !== 1'b0)
-        fail("apb_pready is not low while presetn is low");
-      if ((apb_started || preset_low_edges > 2) && preset_low_edges > 1 && apb_prdata !== 32'h0)
-        fail($sformatf("apb_prdata is %08h while presetn is low", apb_prdata));
+      if (preset_low_edges > ASSERT_EDGES && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready is not low %0d pclk edges after presetn fell", preset_low_edges));
+      if (preset_low_edges > ASSERT_EDGES && apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata is %08h %0d pclk edges after presetn fell", apb_prdata, preset_low_edges));
     end else begin
       preset_low_edges = 0;
       if (preset_high_edges < NO_LIMIT)
@@ -588,6 +605,39 @@ module gsb_tb;
       end
     endcase
   end
+
+  // Handshake outputs change only at an edge of their own clock. Each is gated by its domain's
+  // synchronized reset, so this also holds the reset seen by the registers to that edge.
+  realtime clk_edge_ns = 0.0;
+  realtime pclk_edge_ns = 0.0;
+
+  always @(posedge clk)
+    clk_edge_ns = $realtime;
+
+  always @(posedge pclk)
+    pclk_edge_ns = $realtime;
+
+  function automatic void check_edge(input string name, input bit started, input realtime edge_ns, input string clock);
+    if (started && $realtime != edge_ns)
+      fail($sformatf("%s changed %0.3f ns after the last %s edge, between edges", name, $realtime - edge_ns, clock));
+  endfunction
+
+  always @(grid_ready)
+    check_edge("grid_ready", core_started, clk_edge_ns, "clk");
+  always @(ograd_ready)
+    check_edge("ograd_ready", core_started, clk_edge_ns, "clk");
+  always @(act_ready)
+    check_edge("act_ready", core_started, clk_edge_ns, "clk");
+  always @(drain_valid)
+    check_edge("drain_valid", core_started, clk_edge_ns, "clk");
+  always @(offs_valid)
+    check_edge("offs_valid", core_started, clk_edge_ns, "clk");
+  always @(apb_pready)
+    check_edge("apb_pready", apb_started, pclk_edge_ns, "pclk");
+  always @(apb_pslverr)
+    check_edge("apb_pslverr", apb_started, pclk_edge_ns, "pclk");
+  always @(apb_prdata)
+    check_edge("apb_prdata", apb_started, pclk_edge_ns, "pclk");
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic err, output realtime done);
@@ -773,15 +823,25 @@ module gsb_tb;
   task automatic core_reset(input real length_ns);
     @(posedge clk);
     #(0.05 + (draw(7) % 1000) * (period_ns - 0.1) / 1000.0);
-    abort_must = starts_allowed > jobs_complete;
-    abort_must_not = starts_allowed <= jobs_complete && $realtime - complete_ns > SYNC_NS;
+    core_reset_now(length_ns);
+  endtask
+
+  task automatic core_reset_now(input real length_ns);
+    realtime fall_ns = $realtime;
     rst_n = 1'b0;
     if (core_resets < MAX_EVENTS) begin
-      core_fall_ns[core_resets] = $realtime;
+      core_fall_ns[core_resets] = fall_ns;
       core_resets++;
     end
     aborted_possible = 1'b1;
-    #(length_ns);
+
+    // a job can still end until the reset reaches the core
+    repeat (ASSERT_EDGES)
+      @(posedge clk);
+    #(0.01);
+    abort_must = starts_allowed > jobs_complete;
+    abort_must_not = starts_allowed <= jobs_complete && fall_ns - complete_ns > SYNC_NS;
+    #(fall_ns + length_ns - $realtime);
     rewind_job = jobs_complete;
     starts_allowed = jobs_complete;
     rewind_request++;
@@ -794,6 +854,10 @@ module gsb_tb;
   task automatic apb_reset(input real length_ns);
     @(posedge pclk);
     #(0.3 + (draw(7) % 1000) * 9.4 / 1000.0);
+    apb_reset_now(length_ns);
+  endtask
+
+  task automatic apb_reset_now(input real length_ns);
     presetn = 1'b0;
     aborted_possible = 1'b0;
     #(length_ns);
@@ -1218,8 +1282,161 @@ module gsb_tb;
     end while (rdata[HELD] === 1'b1);
   endtask
 
-  task automatic run_reset_crossing();
+  // Every accepted START ends in exactly one of a DONE_COUNT step or ABORTED. Each episode below
+  // has one START on an idle core, so the two must add up to one, or to zero for a refused START.
+  int outcome_count = 0;
+
+  task automatic outcome_begin();
+    logic [31:0] status;
+    clear_aborted();
+    read_status(status);
+    outcome_count = status[15:8];
+  endtask
+
+  task automatic outcome_check(input bit accepted, input int must_abort, input string what);
+    logic [31:0] status;
+    int steps;
+    read_status(status);
+    steps = (status[15:8] - outcome_count) & 255;
+    if (verbose)
+      $display("%0.3f ns: %s: accepted %b, DONE_COUNT +%0d, ABORTED %b", $realtime, what, accepted, steps,
+               status[ABORTED]);
+    if (steps + status[ABORTED] != int'(accepted))
+      fail($sformatf("%s: DONE_COUNT rose by %0d and ABORTED is %b for %0d accepted START", what, steps,
+                     status[ABORTED], accepted));
+    if (status[HELD] !== 1'b0)
+      fail($sformatf("%s: HELD is still set after the core reset", what));
+    if (must_abort >= 0 && status[ABORTED] !== 1'(must_abort))
+      fail($sformatf("%s: ABORTED is %b, expected %0d", what, status[ABORTED], must_abort));
+    clear_aborted();
+  endtask
+
+  task automatic rewind_to_first_job();
+    rewind_job = 0;
+    starts_allowed = 0;
+    rewind_request++;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // a START whose setup phase ends in APB cycle setup_end of the core reset's arrival, where rst_n
+  // falls delay_ns after edge 0 and the APB side sees the core in reset from edge 3 on
+  task automatic outcome_start_at(input int setup_end, input real delay_ns);
+    logic [31:0] rdata;
+    logic err;
+    realtime done;
+    string what;
+    crossing_idle();
+    apb_write(ADDR_CONFIG, jobs_mem[0]);
+    outcome_begin();
+    starts_allowed = 1;
+    @(posedge pclk);
+    fork
+      begin
+        #(40.0 + delay_ns);
+        core_reset_now(RESET_NS);
+      end
+      begin
+        repeat (2 + setup_end)
+          @(posedge pclk);
+        #(0.1);
+        apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, err, done);
+      end
+    join
     wait_core_reset_clear();
+    what = $sformatf("START with its setup phase ending in APB cycle %0d of a core reset (+%0.1f ns)", setup_end,
+                     delay_ns);
+    outcome_check(err === 1'b0, err === 1'b0 ? 1 : 0, what);
+  endtask
+
+  // A job taken a few core cycles before the core reset reaches the core. The START is sent from
+  // the first pclk edge that lies phase_ns to phase_ns + 0.147 after a clk edge, because every later
+  // event keeps that phase and decides which pclk edges sample the short busy pulse.
+  task automatic outcome_taken(input int cycles, input real phase_ns);
+    logic [31:0] rdata;
+    logic err;
+    realtime done;
+    realtime phase;
+    crossing_idle();
+    apb_write(ADDR_CONFIG, jobs_mem[0]);
+    outcome_begin();
+    do begin
+      @(posedge pclk);
+      phase = $realtime - clk_edge_ns;
+    end while (phase < phase_ns || phase >= phase_ns + 0.147);
+    #(0.1);
+    apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, err, done);
+    if (err !== 1'b0)
+      fail("START to an idle core answered with PSLVERR");
+    starts_allowed = 1;
+    do
+      @(posedge clk);
+    while (grid_ready !== 1'b1);
+    repeat (cycles)
+      @(posedge clk);
+    #(0.05);
+    core_reset_now(RESET_NS);
+    wait_core_reset_clear();
+    outcome_check(1'b1, 1, $sformatf("core reset %0d cycles after grid_ready rose (phase %0.3f ns)", cycles, phase_ns));
+  endtask
+
+  // a job whose last output is taken a given number of core cycles before the reset reaches the
+  // core registers, which is the third clk edge after rst_n falls
+  task automatic outcome_ended(input int cycles, input real shift_ns);
+    logic [31:0] rdata;
+    logic err;
+    realtime done;
+    crossing_idle();
+    apb_write(ADDR_CONFIG, jobs_mem[0]);
+    outcome_begin();
+    #(shift_ns);
+    apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, err, done);
+    if (err !== 1'b0)
+      fail("START to an idle core answered with PSLVERR");
+    starts_allowed = 1;
+    wait (jobs_complete == 1);
+    repeat (cycles - 3)
+      @(posedge clk);
+    #(0.05);
+
+    // the streams return to job 0 while the ports are closed, so that job 0 can run again
+    fork
+      core_reset_now(RESET_NS);
+      begin
+        repeat (ASSERT_EDGES + 2)
+          @(posedge clk);
+        rewind_to_first_job();
+      end
+    join
+    wait_core_reset_clear();
+    outcome_check(1'b1, -1, $sformatf("core reset %0d cycles after a job ended (+%0.1f ns)", cycles, shift_ns));
+  endtask
+
+  task automatic run_outcomes(input string group);
+    if (group == "" || group == "start_at")
+      foreach (outcome_delays[d])
+        for (int setup_end = -2; setup_end <= 4; setup_end++)
+          outcome_start_at(setup_end, outcome_delays[d]);
+    if (group == "" || group == "taken")
+      for (int phase = 0; phase < 8; phase++)
+        for (int cycles = 3; cycles <= 10; cycles++)
+          outcome_taken(cycles, 0.147 * phase);
+    if (group == "" || group == "ended")
+      for (int shift = 0; shift < 2; shift++)
+        for (int cycles = 9; cycles <= 16; cycles++)
+          outcome_ended(cycles, 4.7 * shift);
+  endtask
+
+  task automatic run_reset_crossing();
+    string group;
+    wait_core_reset_clear();
+
+    // one group of the outcome episodes alone
+    if ($value$plusargs("outcome=%s", group)) begin
+      run_outcomes(group);
+      finish_run();
+    end
+
     for (int m = 0; m <= 24; m++)
       crossing_core_inside(m);
     for (int delay = 0; delay <= 44; delay++)
@@ -1228,26 +1445,93 @@ module gsb_tb;
       crossing_apb(delay);
     for (int delay = 0; delay <= 44; delay++)
       crossing_both(delay);
+    run_outcomes("");
     crossing_idle();
     crossing_start_in_apb_reset();
 
-    // resets at varied delays after a job's last offset word, as its done toggle crosses
-    launch_next = 1;
-    launch_enable = 1'b1;
-    for (int episode = 0; episode < 6; episode++) begin
-      int seen = done_total;
-      wait (done_total > seen || jobs_complete == njobs);
-      if (jobs_complete == njobs)
-        break;
-      repeat (done_delays[episode])
-        @(posedge clk);
-      case (episode % 3)
-        0: apb_reset_in_traffic(RESET_NS, 1'b1, 1'b1);
-        1: core_reset_in_traffic(RESET_NS, 1'b0);
-        default: reset_both_in_traffic(2.0, RESET_NS, RESET_NS);
-      endcase
-    end
+    // resets of one domain alone after a job, with the START toggle at 1 for every core reset
+    // and for the APB resets of episodes 0 and 3, and a done count that the core has not cleared
+    wait (jobs_complete == 1);
+    for (int episode = 0; episode < 7; episode++)
+      reset_after_job(episode);
+    launch_next = 7;
     finish_run();
+  endtask
+
+  // A reset of one domain alone starts nothing and counts no job. The grid source offers the next
+  // job's first beat, and grid_ready is watched from the end of the job to the next START.
+  task automatic expect_no_start(input string what);
+    logic [31:0] status;
+    repeat (IDLE_CYCLES)
+      @(posedge clk);
+    idle_watch = 1'b0;
+    read_status(status);
+    if (status[HELD] !== 1'b0 || status[BUSY] !== 1'b0)
+      fail($sformatf("STATUS %08h after %s, expected HELD = 0 and BUSY = 0", status, what));
+  endtask
+
+  task automatic run_job(input int job);
+    logic [31:0] rdata;
+    logic err;
+    realtime done;
+    apb_write(ADDR_CONFIG, jobs_mem[job]);
+    apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, err, done);
+    if (err !== 1'b0)
+      fail($sformatf("START of job %0d to an idle core answered with PSLVERR", job));
+    starts_allowed = job + 1;
+    wait (jobs_complete == job + 1);
+  endtask
+
+  // rst_n falls 50 ps before the clk edge that lies lead periods ahead of the last one before a
+  // pclk edge, so that the core's status changes just before pclk samples it
+  task automatic core_reset_before_pclk(input int lead);
+    realtime pclk_next;
+    realtime edge_ns;
+    @(posedge pclk);
+    pclk_next = $realtime + 10.0;
+    edge_ns = period_ns / 2.0 + $floor((pclk_next - period_ns / 2.0) / period_ns - 1.0e-6) * period_ns - lead * period_ns;
+    #(edge_ns - 0.05 - $realtime);
+    core_reset_now(RESET_NS);
+  endtask
+
+  task automatic apb_reset_before_pclk(input real before_ns);
+    @(posedge pclk);
+    #(10.0 - before_ns);
+    apb_reset_now(RESET_NS);
+  endtask
+
+  task automatic reset_after_job(input int episode);
+    bit must_abort;
+    bit must_not_abort;
+    if (episode > 0)
+      run_job(episode);
+    idle_watch = 1'b1;
+    idle_what = $sformatf("in reset episode %0d", episode);
+    repeat (done_delays[episode])
+      @(posedge clk);
+    case (episode)
+      1, 4, 6: begin
+        core_reset_before_pclk(episode == 1 ? 0 : episode == 4 ? 2 : 1);
+        must_abort = abort_must;
+        must_not_abort = abort_must_not;
+        wait_core_reset_clear();
+        if (must_abort)
+          expect_status_bit(ABORTED, 1'b1, "ABORTED after a core reset cut a running job");
+        if (must_not_abort)
+          expect_status_bit(ABORTED, 1'b0, "ABORTED after a core reset of an idle core");
+        clear_aborted();
+        expect_no_start($sformatf("a core reset alone in episode %0d", episode));
+      end
+      5: begin
+        reset_both_in_traffic(2.0, RESET_NS, RESET_NS);
+        expect_no_start("both resets in episode 5");
+      end
+      default: begin
+        apb_reset_before_pclk(episode == 0 ? 0.05 : episode == 2 ? 0.3 : 0.1);
+        check_after_apb_reset();
+        expect_no_start($sformatf("an APB reset alone in episode %0d", episode));
+      end
+    endcase
   endtask
 
   // case files
@@ -1383,9 +1667,7 @@ module gsb_tb;
       launcher();
     join_none
 
-    // power-on reset at odd phases of both clocks
-    // both resets fall just after time 0, since an asynchronous reset flop
-    // reacts to the edge and a start value gives none
+    // power-on reset at odd phases of both clocks, held while the clocks start
     #(0.01);
     rst_n = 1'b0;
     presetn = 1'b0;

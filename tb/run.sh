@@ -31,23 +31,43 @@ for file in rtl/*.sv; do
 done
 files+=(rtl/model/*.v "$build/icg_model.v" tb/gsb_tb.sv)
 
-echo "building the bench in $build"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "$threads" \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module gsb_tb --Mdir "$build/obj" -o gsb_tb \
-    "${files[@]}" > "$build/build.log" 2>&1; then
-  grep -m 5 '%Error' "$build/build.log" || tail -20 "$build/build.log"
-  echo "build failed, see $build/build.log"
-  exit 1
+# Runs given +sync_late take the synchronizer model tb/gsb_sync_skew.sv in place of rtl/gsb_sync.sv.
+skew_files=()
+for file in "${files[@]}"; do
+  [ "$file" = rtl/gsb_sync.sv ] && file=tb/gsb_sync_skew.sv
+  skew_files+=("$file")
+done
+
+build_bench() {
+  local obj=$1
+  shift
+  echo "building the bench in $build/$obj"
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "$threads" \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module gsb_tb --Mdir "$build/$obj" -o gsb_tb \
+      "$@" > "$build/$obj.log" 2>&1; then
+    grep -m 5 '%Error' "$build/$obj.log" || tail -20 "$build/$obj.log"
+    echo "build failed, see $build/$obj.log"
+    exit 1
+  fi
+}
+
+mapfile -t runs < <(grep -v -E '^\s*(#|$)' tb/runs.txt | grep -F -e "$pattern")
+build_bench obj "${files[@]}"
+if printf '%s\n' "${runs[@]}" | grep -q -- '+sync_late='; then
+  build_bench obj_skew "${skew_files[@]}"
 fi
 
 # one run: its last line before Verilator's own report must be BENCH PASS
 run_one() {
   local args=$1
-  local name log last
+  local name log last obj=obj
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log=$build/run.$name.log
-  "$build/obj/gsb_tb" +verilator+seed+1 $args +period_ns=1.176 > "$log" 2>&1
+  case $args in
+    *+sync_late=*) obj=obj_skew ;;
+  esac
+  "$build/$obj/gsb_tb" +verilator+seed+1 $args +period_ns=1.176 > "$log" 2>&1
   local code=$?
   last=$(grep -v -E '^- |^FIGURE |^$' "$log" | tail -1)
   local cpu
@@ -60,7 +80,6 @@ run_one() {
   fi
 }
 
-mapfile -t runs < <(grep -v -E '^\s*(#|$)' tb/runs.txt | grep -F -e "$pattern")
 running=0
 for args in "${runs[@]}"; do
   run_one "$args" &

@@ -88,7 +88,7 @@ set_output_delay {*}$apb_clock -max 118 $apb_scan_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # asynchronous resets
-# rst_n and presetn assert without a clock and release through the reset synchronizers, so they are bounded to one core period and not checked for hold
+# rst_n and presetn are sampled by the two-flop reset synchronizers, which take both edges on a clock edge, so the pins are bounded to one core period and not checked for hold
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

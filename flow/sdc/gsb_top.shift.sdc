@@ -86,7 +86,7 @@ set_output_delay {*}$apb_clock -max 4500 $apb_scan_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # asynchronous resets
-# rst_n and presetn assert without a clock and release through the reset synchronizers, so they are bounded to one core period and not checked for hold
+# test mode passes rst_n and presetn around the reset synchronizers to the registers, so the tester changes them between clock edges, bounded to the 10 ns period and not checked for hold
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
