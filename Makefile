@@ -195,6 +195,7 @@ SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check
   openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1;) \
   scripts/latency_check.sh --threads $(THREADS) || status=1; \
   scripts/flat_timing.sh --threads $(THREADS) || status=1; \
+  $(PYTHON) scripts/top_ir.py --threads $(THREADS) || status=1; \
   scripts/check_views.sh --threads $(THREADS) --build $(BUILD) $(VIEWS) || status=1;
 
 # Sign-off adds each SRAM's 1.8 mW to the power of its Liberty view, so it reads copies of the kit's views

@@ -18,5 +18,10 @@ ASAP7 for 850 MHz. Its documents are the following.
        and reset behaviour at the ports
    * - `Design review <design_review.html>`_ (``design_review.rst``)
      - failing cases found in the plan, with their fixes and covering runs
+   * - `Integration notes <integration.html>`_ (``integration.rst``)
+     - hand-off views, outline and pins, clock entry, resets, port budgets, scan, power and
+       SRAM power assumptions, reserved tracks and the limits of the abstracts
+   * - `Release 1.0 <release.html>`_ (``release.rst``)
+     - contents, verdicts, results and open items of release 1.0
 
 The pages render with ``python3 -m docutils FILE.rst FILE.html``.

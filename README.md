@@ -23,7 +23,7 @@ constraints, the flow and the checks.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, setup | 1.176 ns, slack >= 0 | slice +8.1 ps, top +31.6 ps (sign-off); flat +8.1 ps | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst), e2457d7 |
-| hold at FF | slack >= 0 | slice +12.3 ps, top +4.0 ps (sign-off); flat -7.4 ps (miss, 117 paths into slice 2) | as above |
+| hold at FF | slack >= 0 | slice +12.3 ps, top +4.0 ps (sign-off, both estimates: the slice's at SRAM inputs on the typical-only SRAM view at twice the derate, the top's on the slice's timing model); flat -7.4 ps (miss, 117 paths into slice 2) | as above |
 | insertion delay through both levels | <= 595 ps | 506.0 ps at SS, 347.6 ps at FF, 19,571 register and SRAM clock pins | `scripts/flat_timing.sh` |
 | clock skew through both levels | <= 100 ps | 43.3 ps at SS, 58.5 ps at FF | as above |
 | sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | bench, e2457d7 |
@@ -34,7 +34,7 @@ constraints, the flow and the checks.
 | slice utilization at the start | 54% | 53.89% | `scripts/check_floorplan.py`, e2ff107 |
 | outline | 2:1, channels <= 12 um | 416.88 x 208.44 um (86,894 um2), channels 9.68 to 10.45 um | `scripts/check_floorplan.py` |
 | scan chains | <= 350 flops, one domain each | slice 16 chains of 225 to 238; block 80 chains of 83 to 290, all flushed | `scripts/scan_shift_sim.py`, routed |
-| static IR drop | <= 1.0% slice, 1.5% top | slice 0.63%; top 10.29% (miss, see Status) | sign-off (each SRAM at an estimated 1.8 mW) |
+| static IR drop | <= 1.0% slice, 1.5% top | slice 0.63%; top 10.29% (estimates; miss, see Status) | sign-off (each SRAM at its kit power plus an estimated 1.8 mW) |
 | trunk layers | M5-M6 slice, M6-M7 top | 29.5 um of 3,669 um off its layers in the slice, 23.7 um of 6,550 um at the top (miss) | `scripts/route_rules.py` |
 | reserved tracks | no shape of the level on them | clean at both levels (449 M6 tracks, 1,629 M7 tracks) | `scripts/route_rules.py` |
 | DRC, LVS | clean | clean at both levels | sign-off |
@@ -54,8 +54,8 @@ Open, in `signoff/pending` with its figure and cause:
   dispatch's drivers of the update lanes and on long band nets, which the repair
   after global route met only on its estimates.
 - Top static drop. Sign-off feeds each slice's current into the middle of its M5 pin
-  straps, where the drop reaches 10.3%; the top's own cells read at most 1.46% and the
-  band's SRAMs 3.40%, which is a real miss of the top grid.
+  straps, where the drop reaches 10.3% (estimate); the top's own cells read at most 1.46% and the
+  band's SRAMs 3.40% (estimates, with the SRAMs' estimated power), which is a real miss of the top grid.
 - Flat hold of -7.4 ps on paths from the top's tile-load registers into slice 2, which
   the top's view of the slice passes.
 - Trunk wiring off its layers for short track changes at both levels.
