@@ -95,6 +95,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # APB and core crossings
 # the domains are asynchronous and meet only at two-flop synchronizers and at launch registers that stay still until acknowledged, so one core period bounds every crossing and hold is not checked
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The Gray-coded job counts can step on two core edges in a row, so toward the APB side every
+# bit must arrive within half a core period: an APB sample then sees at most one step in flight.
+set_max_delay -ignore_clock_latency 588 -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
