@@ -205,9 +205,19 @@ $(BUILD)/lib/fakeregfile_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfil
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/sram_power_lib.py $< $@
 
-signoff: views $(SRAM_SIGNOFF_LIBS)
+# Each level's run leaves its exit status beside its log, so that every level and script runs even after a
+# miss. The slice's run can start while the top is built (make -j2 signoff); the top's needs the slice's report.
+.PHONY: $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%: views-% $(SRAM_SIGNOFF_LIBS)
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/$*.status
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) > $(BUILD)/signoff/$*.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/$*.status; tail -n 1 $(BUILD)/signoff/$*.log
+signoff-gsb_top: signoff-gsb_slice
+
+signoff: $(addprefix signoff-,$(LEVELS)) views
 	@status=0; \
-	$(foreach name,$(LEVELS),$(SIGNOFF) run signoff/$(name).toml -j $(THREADS) || status=1; ) \
+	for name in $(LEVELS); do test "$$(cat $(BUILD)/signoff/$$name.status)" = 0 || status=1; done; \
 	$(SIGNOFF_SCRIPTS) \
 	exit $$status
 
