@@ -244,3 +244,60 @@ sign-off run.
      - minor
      - The rows say that both edges are synchronized to the pin's clock.
      - none
+   * - G1
+     - The Gray done count steps at two core edges in a row when the last
+       transfers of two jobs are taken back to back. With the core-to-APB
+       paths bounded to one core period, a sample could take the second
+       step's bit without the first's and read 010 between 001 and 011, which
+       decodes to 3, so ``DONE_COUNT`` stepped by 3 and then by 127.
+     - minor
+     - The core-to-APB paths are bounded to 588 ps in ``func``, so a bit of one
+       step arrives before a bit of the next can change and a sample holds at
+       most one step in flight. The plan gives the reason with the bound.
+     - sign-off timing of the 588 ps ``core_clk`` to ``apb_clk`` bound on the
+       rebuilt top
+   * - G2
+     - At power-up with ``presetn`` low from 0 to 40 ns and ``rst_n`` low from
+       40 to 80 ns, the APB side left reset while the core was still unreset
+       and ``core_ready`` random. ``jobs_open`` and the references have no
+       reset and follow the random counts, so a false ``ABORTED`` and a
+       non-zero ``DONE_COUNT`` could appear.
+     - minor
+     - At power-up ``rst_n`` must be low, with ``clk`` running, from at least
+       20 ns before ``presetn`` rises, so the core's reset reaches the APB side
+       before its release edge and is absorbed. The rule is placed on the pins
+       because no read of ``STATUS`` shows whether the core has been reset yet.
+     - none, a condition on the neighbours, which every testbench run meets
+       (both resets fall at the start and ``presetn`` rises about 61 ns later)
+   * - G3
+     - Every accepted START was said to end in exactly one of a ``DONE_COUNT``
+       step or ``ABORTED``. A job that ends in an APB reset is not counted, a
+       START completing at ``pclk`` edge 2 after ``presetn`` falls (or at
+       edge 1, when the core does not take it) is dropped with ``ABORTED``
+       held in reset, and what a core reset inside an APB reset leaves in
+       ``jobs_open`` was unstated.
+     - minor
+     - The claim is limited to STARTs with no APB reset before their outcome,
+       and the plan lists the exceptions as the RTL behaves. A dropped START
+       gives neither outcome. ``jobs_open`` and the references follow the core
+       through the APB reset, so a done step or core reset that leaves its
+       last stage before the release edge is absorbed, and one at the release
+       edge or later is counted or sets ``ABORTED``.
+     - ``test=reset_apb`` (a held START dropped, no job counted that ended
+       before ``presetn`` rose). The ``ABORTED`` rule inside an APB reset rests
+       on the statement, since ``test=reset_both`` accepts either value.
+   * - G4
+     - The order of ``BUSY`` and ``DONE_COUNT`` was unstated. The core's busy
+       falls one ``clk`` cycle after the done step, ``BUSY`` reads the delay
+       register and ``DONE_COUNT`` adds the step one register later, so one
+       read can show ``BUSY`` = 0 and ``HELD`` = 0 with the old
+       ``DONE_COUNT``.
+     - minor
+     - The interface gives the edge at which each ``STATUS`` field changes,
+       that ``ABORTED`` follows ``CORE_RESET`` by one edge, that ``BUSY``
+       falls at most one edge before the step, and that a host polls
+       ``DONE_COUNT`` rather than ``BUSY``. It also gives the clock contract as
+       200 ns after a release, the reset lengths in edges, what a job held by
+       its streams shows, and the count of aborted jobs.
+     - none, the statement (the testbench allows 60 ns for every ``STATUS``
+       field)

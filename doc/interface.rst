@@ -479,12 +479,61 @@ has taken every grid beat of the running job, and then copies the launch
 register into its own job registers. A job is done when its ``offs_last`` word
 and the ``drain_last`` beat of its last pass have both been accepted. The done
 count crosses in Gray code, so ``DONE_COUNT`` counts every job even when several
-end within one APB cycle. Every START that is accepted without PSLVERR ends in
-exactly one of a ``DONE_COUNT`` step or ``ABORTED``, and jobs end in START order. ``BUSY`` is high while the core
-has a job, a queued record, a sample in flight, a drain or an offset word still
-to deliver. ``CORE_RESET`` is high while the core is in reset or sweeping.
-``BUSY``, ``CORE_RESET`` and ``DONE_COUNT`` lag the core by two to four APB
-cycles.
+end within one APB cycle, and jobs end in START order. ``BUSY`` is high while
+the core has a job, a queued record, a sample in flight, a drain or an offset
+word still to deliver. ``CORE_RESET`` is high while the core is in reset or
+sweeping.
+
+Every START that is accepted without PSLVERR ends in exactly one of a
+``DONE_COUNT`` step or ``ABORTED``, provided that no APB reset is asserted
+before that outcome. The exceptions around an APB reset are given under
+requests on one address or resource. The jobs that a core reset aborts are the
+latest STARTs. Counted from a read at which no START was outstanding, their
+number is the STARTs accepted since then less the ``DONE_COUNT`` steps since
+then.
+
+The fields follow the core through the registers below. Edges are ``pclk``
+edges counted from the first one after the core's change, which reaches the
+synchronizer within 588 ps, and the later edge applies when the synchronizer
+resolves late. A read returns the fields as they stand before the edge that ends
+its setup phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - field
+     - changes at edge
+     - path from the core
+   * - ``CORE_RESET``
+     - 2 or 3
+     - ``core_ready`` synchronizer
+   * - ``ABORTED`` set and ``HELD`` cleared by a core reset
+     - 3 or 4
+     - one register after ``CORE_RESET``
+   * - ``BUSY``
+     - 3 or 4
+     - synchronizer and delay register shared with the job counts
+   * - ``HELD`` cleared by the core's take, ``DONE_COUNT``
+     - 4 or 5
+     - one register after the delay register
+
+The abort decision and ``CORE_RESET`` use the same synchronizer output, so a read
+can show ``CORE_RESET`` = 1 while ``HELD`` and ``ABORTED`` still show the edge
+before, and the next read shows the decision. The core's busy falls one ``clk``
+cycle after the done step at the earliest, so at the end of the last job
+``BUSY`` falls at most one edge before the ``DONE_COUNT`` step. One read can
+then show ``BUSY`` = 0 and ``HELD`` = 0 with the count before the step, and the
+next read shows the step, since every transfer takes two ``pclk`` cycles. A
+host waits for a job by polling until ``DONE_COUNT`` has counted its START, and
+``BUSY`` = 0 alone does not show that it has.
+
+A job whose streams are not completed (a beat never sent, or ``drain_ready`` or
+``offs_ready`` held low) never finishes, and the design has no time-out.
+``BUSY`` stays 1 and ``DONE_COUNT`` does not step. The next START is taken once
+the front end has every grid beat of the job, but that job cannot finish before
+it. While the front end still lacks grid beats of the job, the next START stays
+``HELD`` and a further START gets PSLVERR. Only a core reset ends such jobs, and it sets ``ABORTED``.
 
 Starting a job
 --------------
@@ -499,6 +548,7 @@ A testbench runs a job as follows.
 4. Receive ``P`` gradient tiles of 512 beats and ``n`` offset words.
 5. Wait for ``HELD`` = 0 before the next START. The next job's ``CONFIG`` may be
    written at any time after the previous START.
+6. Read ``STATUS`` until ``DONE_COUNT`` has counted the job.
 
 Stream formats
 --------------
@@ -608,7 +658,8 @@ Requests on one address or resource
        dropped. No second job is created. A core without a job takes a START
        within six core cycles of the transfer, so a START accepted at least 12
        core cycles before ``presetn`` falls on an idle core always runs, and one
-       that completes at the edge where ``apb_pready`` falls never runs.
+       that completes at the edge where ``apb_pready`` falls never runs. A
+       dropped START gives neither a ``DONE_COUNT`` step nor ``ABORTED``.
    * - START while a job runs
      - Held until the front end has taken every grid beat of the running job,
        then taken. The running job keeps its own settings.
@@ -618,7 +669,14 @@ Requests on one address or resource
    * - ``ABORTED`` set and cleared in one APB cycle
      - The set wins.
    * - a job ends while the APB side is in reset
-     - Not counted in ``DONE_COUNT``.
+     - Not counted in ``DONE_COUNT``. A job is counted if its step falls at or
+       after the edge where ``apb_pready`` rises (``pclk`` edge 3 after
+       ``presetn`` rises, or 4), and not if it would fall earlier.
+   * - a core reset cuts a job while the APB side is in reset
+     - ``ABORTED`` stays 0, because the APB side follows the core through its
+       own reset and is left with no open job. The job is reported aborted
+       only if the decision falls at or after the edge where ``apb_pready``
+       rises.
    * - two updates to one FP32 address in flight
      - Merged in the coalescing buffer. The word holds the sequential sum in
        sample order, with nothing lost.
@@ -651,7 +709,8 @@ Requests on one address or resource
      - ``offs_valid``, ``offs_data`` and ``offs_last`` are held. Reads stop
        while five words are in flight or waiting, so no cleared word is lost.
    * - APB read of ``STATUS`` while a field changes
-     - The order is free. The read returns the value before or after the change.
+     - The field reads its value before or after the change. The order between
+       fields is given under registers.
 
 Reset behaviour at the ports
 ----------------------------
@@ -659,10 +718,12 @@ Reset behaviour at the ports
 No port accepts a transfer while the logic behind it is in reset, which for
 this purpose starts at edge 3 below. ``rst_n`` and ``presetn`` must each be held
 low for at least 40 ns counted from the first rising edge of the pin's own
-clock, which is at least 34 ``clk`` edges and four ``pclk`` edges. Both clocks
-must run from the fall of either pin until ``apb_pready`` has risen and
-``STATUS.CORE_RESET`` reads 0. The resets may be asserted and released in any
-order and may overlap in any way. Both edges of each pin pass through a
+clock at which it is low. ``rst_n`` is then low at 35 ``clk`` edges and
+``presetn`` at four ``pclk`` edges, and either pin spans at least 34 ``clk``
+edges and four ``pclk`` edges. Both clocks must run from the fall of either pin
+until 200 ns after it rises (136 ``clk`` cycles and four ``pclk`` cycles).
+After power-up the resets may be asserted and released in any order and may
+overlap in any way. Both edges of each pin pass through a
 two-flop synchronizer of the pin's own clock, so every output below changes only
 at a rising edge of its own clock. Edges are counted from the first rising edge
 of the port's clock after the reset pin changes, and a synchronizer that
@@ -673,7 +734,12 @@ At power-up nothing is known until the clocks run. ``grid_ready``,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are known, and low or 0,
 from the second rising edge of their clock with the pin low, and
 ``drain_last`` and ``offs_last`` from the third. The neighbours must ignore
-these ports until then.
+these ports until then. At power-up ``rst_n`` must also be low, with ``clk``
+running, from at least 20 ns before ``presetn`` rises, and it may rise before or
+after ``presetn``. The APB side then sees the core's own reset before the APB
+registers leave reset, and ``ABORTED`` and ``DONE_COUNT`` read 0 afterwards.
+Otherwise the core's random state can set ``ABORTED`` or step ``DONE_COUNT``,
+and no read of ``STATUS`` can tell the host when the core has been reset.
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +760,14 @@ these ports until then.
        The sweep and its margin take 132 cycles, and ``ograd_ready`` and
        ``act_ready`` rise at edge 136, so the first beat can be taken at edge
        137. ``grid_ready`` rises once a job has been taken. ``STATUS.CORE_RESET``
-       reads 0 two to four APB cycles after the sweep ends.
+       returns to 0 at the second or third ``pclk`` edge after the sweep ends.
    * - after ``presetn`` falls
      - The APB registers still run at ``pclk`` edges 1 and 2. ``apb_pready``
        falls and ``apb_prdata`` becomes 0 at edge 2, and the registers take the
        reset at edge 3. A transfer that completes at edge 1 or 2 takes effect
        before the reset. A START at edge 1 runs if the core takes it before it
-       sees the reset, and a START at edge 2 never runs.
+       sees the reset, and a START at edge 2 never runs. A START that does not
+       run sets no ``ABORTED``.
    * - APB in reset
      - ``apb_pready`` is low and ``apb_prdata`` is 0, so no transfer completes.
    * - after ``presetn`` rises
@@ -718,6 +785,6 @@ these ports until then.
    * - APB reset alone
      - The core goes on with its jobs and the streams are unaffected. The
        registers return to their reset values, no false START is created and
-       ``DONE_COUNT`` counts no job that ended before the reset. A job that the
-       core took before the reset and that ends after it is counted, or sets
-       ``ABORTED`` if a core reset cuts it.
+       ``DONE_COUNT`` counts no job that ended before the reset or during it. A
+       job that the core took before the reset and that ends after it is
+       counted, or sets ``ABORTED`` if a core reset cuts it after the release.

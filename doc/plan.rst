@@ -868,9 +868,10 @@ logic in reset. While the APB domain is in reset, ``apb_pready`` is low and
        sees the core in reset through its synchronizer of ``core_ready``, from
        the reset until the sweep ends, and ``STATUS.CORE_RESET`` stays set for
        that whole time. Every START that the APB side accepted ends in exactly
-       one of a ``DONE_COUNT`` step or ``STATUS.ABORTED``, as the next section
-       describes. A START written while ``CORE_RESET`` is set, in the sweep as
-       well as in the reset, gets PSLVERR and is ignored. The core reloads its
+       one of a ``DONE_COUNT`` step or ``STATUS.ABORTED``, unless an APB reset
+       comes first, as the section on job accounting describes. A START
+       written while ``CORE_RESET`` is set, in the sweep as well as in the
+       reset, gets PSLVERR and is ignored. The core reloads its
        start reference while it is in reset or sweeping, and the APB side
        ignores the core's take and done changes while it sees the core in
        reset, so no false start or done is created.
@@ -880,7 +881,9 @@ logic in reset. While the APB domain is in reset, ``apb_pready`` is low and
        jobs and streams. While the APB side is in reset the core reloads its
        start reference every cycle, and the start toggle returns to 0 one APB
        cycle after the reset reaches the APB registers, so its return creates no
-       start. A job that ends while the APB side is in reset is not counted.
+       start. A START that the core has not taken when it sees the reset is
+       dropped. A job that ends while the APB side is in reset is not counted,
+       and one that a core reset cuts in that time does not set ``ABORTED``.
    * - both
      - Both take effect. The resets may overlap in any way and be released in
        either order.
@@ -890,10 +893,11 @@ Order at the crossings
 
 Each side learns of the other's reset from a flag that crosses through its own
 ``gsb_sync``: the synchronized APB reset into the core, and ``core_ready`` into
-the APB domain. The maximum delay on the crossings lets two paths differ by one
-core period, so an event can reach a synchronizer up to one core period ahead of
-the flag that should mask it. Every event is therefore taken only when the flag
-is known to be ahead of it.
+the APB domain. The maximum delay on the crossings lets two paths into the core
+differ by one core period and two paths into the APB domain by half a core
+period. An event can reach a synchronizer that much ahead of the flag that
+should mask it, and can leave the synchronizer one edge ahead of it. Every
+event is therefore taken only when the flag is known to be ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -920,21 +924,38 @@ Job accounting
 The core counts the jobs that it takes and the jobs that it finishes, seven
 bits each, and both counts cross in Gray code. A job is finished when its last
 offset word and the last beat of its last gradient tile have both been taken,
-in whichever order the two streams deliver them. At every APB edge where the
-core is not seen in reset, the APB side uses one sample of both counts for
-three things: a change of the take count clears ``HELD``, the step of the done
-count is added to ``DONE_COUNT``, and a register ``jobs_open`` is set when the
-two counts differ. Because all three come from the same sample, a job that
-``HELD`` no longer shows is either counted as done or still open. Every open
-job has a record in the 64-record queue or a pass beyond it, so fewer than 80
-jobs can be open, the seven-bit difference never wraps, and an assertion in
-``gsb_cdc`` bounds it at 100.
+in whichever order the two streams deliver them. The done count steps at the
+core edge where that transfer is taken, so it steps at two edges in a row when
+two jobs end back to back. Every bit reaches the APB synchronizer within half a
+core period of its edge, so an APB sample holds at most one step in flight and
+decodes to the count before or after that step.
 
-At every APB edge where the core is seen in reset, ``HELD`` and ``jobs_open``
-are cleared and ``ABORTED`` is set if ``HELD`` or ``jobs_open`` was set, or if a
-START completes at that edge. Take and done changes are ignored at those edges.
-Every START that the APB side accepts therefore ends in exactly one of a
-``DONE_COUNT`` step or ``ABORTED``. The same-edge priorities are:
+Both counts and the core's ``busy`` register cross together through one 15-bit
+``gsb_sync`` and then pass one more APB register (``status_delay``), which keeps
+them from overtaking the ``core_ready`` flag. ``STATUS.BUSY`` reads
+that register. At every APB edge where the core is not seen in reset, the APB
+side uses the same delayed sample of both counts for three things: a change of
+the take count clears ``HELD``, the step of the done count is added to
+``DONE_COUNT``, and a register ``jobs_open`` is set when the two counts differ.
+These three registers therefore change one edge after the delay stage, two
+edges after the synchronizer. Because all three come from the same sample, a
+job that ``HELD`` no longer shows is either counted as done or still open.
+Every open job has a record in the 64-record queue or a pass beyond it, so
+fewer than 80 jobs can be open, the seven-bit difference never wraps, and an
+assertion in ``gsb_cdc`` bounds it at 100.
+
+The core is seen in reset while the output of the ``core_ready`` synchronizer is
+low, which is also what ``STATUS.CORE_RESET`` reads. At every APB edge where
+the core is seen in reset, ``HELD`` and ``jobs_open`` are cleared and
+``ABORTED`` is set if ``HELD`` or ``jobs_open`` was set, or if a START completes
+at that edge. Take and done changes are ignored at those edges. ``HELD`` and
+``ABORTED`` thus change one edge after ``CORE_RESET`` turns to 1. Every START
+that the APB side accepts without PSLVERR therefore ends in exactly one of a
+``DONE_COUNT`` step or ``ABORTED``, provided that no APB reset is asserted
+before that outcome. Jobs end in START order, so the jobs that a core reset
+aborts are the latest STARTs. Counted from a read at which no START was
+outstanding, their number is the STARTs accepted since then less the
+``DONE_COUNT`` steps since then. The same-edge priorities are:
 
 .. list-table::
    :header-rows: 1
@@ -956,22 +977,57 @@ Every START that the APB side accepts therefore ends in exactly one of a
      - The reset wins and the take count stays 0.
 
 ``STATUS.BUSY`` is not used for the abort decision, because a job taken a few
-cycles before the reset can raise busy for less than one APB period. ``jobs_open``,
-the edge references and the delay stage after the synchronizers have no reset
-and follow the core every cycle, so after an APB reset they show the core's
-jobs, and a job taken before that reset still ends in a ``DONE_COUNT`` step or
-``ABORTED``. The launch register and the registers of ``gsb_rst_sync`` have no
-reset either.
+cycles before the reset can raise busy for less than one APB period. It does
+not mark the end of a job either. The core's ``busy`` register includes the
+occupancy of the output stages, which the last transfer of a job empties at the
+edge where the done count steps, so ``busy`` falls one core edge after the step
+at the earliest. With the half-period bound the step reaches the APB side in
+the same sample as the fall of ``busy`` or in an earlier one. ``BUSY`` reads the
+delay stage and ``DONE_COUNT`` adds the step one edge later, so at the end of
+the last job ``BUSY`` falls at most one APB edge before the ``DONE_COUNT`` step,
+and one read can show ``BUSY`` = 0 with the count before the step.
+
+``jobs_open``, the edge references and the delay stage have no reset, so they
+follow the core at every edge of an APB reset, with ``jobs_open`` held at 0
+while the core is seen in reset. ``HELD``, ``ABORTED`` and ``DONE_COUNT`` are
+held at 0. What an event does then depends on the edge at which it leaves its
+last stage (the delay stage for a done step, the ``core_ready`` synchronizer
+for a core reset), compared with the release edge, the APB edge at which the
+synchronized APB reset rises (``pclk`` edge 2 after ``presetn`` rises, or 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event around an APB reset
+     - result
+   * - START not taken by the core when the core sees the APB reset
+     - Dropped, with neither outcome. This includes every START completing at
+       the edge where the synchronized APB reset falls and a START held from
+       earlier.
+   * - done step leaves the delay stage before the release edge
+     - Taken into the reference and not counted.
+   * - done step leaves the delay stage at the release edge or later
+     - Counted at the next edge.
+   * - core reset leaves its synchronizer before the release edge
+     - ``jobs_open`` is cleared, so a job that it cuts leaves ``ABORTED`` at 0.
+   * - core reset leaves its synchronizer at the release edge or later
+     - ``ABORTED`` is set at the next edge if a job was open.
+
+The launch register and the registers of ``gsb_rst_sync`` have no reset either.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 40 ns counted from the first rising
-edge of its own clock, which is at least 34 rising edges of ``clk`` for
-``rst_n`` and four of ``pclk`` for ``presetn``. Both clocks must run, at their
-specified periods, from the fall of either pin until ``apb_pready`` has risen
-and ``STATUS.CORE_RESET`` reads 0, because each reset reaches the other domain
-only through a synchronizer of that domain's clock. The design needs less than
+edge of its own clock at which it is low. ``rst_n`` is then low at 35 edges of
+``clk`` (34 periods) and ``presetn`` at four edges of ``pclk``, and either pin
+is low across at least 34 ``clk`` edges and four ``pclk`` edges. Both clocks
+must run, at their specified periods, from the fall of either pin until 200 ns
+after it rises, because each reset reaches the other domain only through a
+synchronizer of that domain's clock. The 200 ns cover 136 ``clk`` cycles to the
+end of the sweep and four ``pclk`` cycles for ``STATUS.CORE_RESET`` to return
+to 0, which also covers the rise of ``apb_pready``. The design needs less than
 40 ns, as the table shows, and the margin covers a reset whose clocks run at
 the 10 ns shift period, where test mode routes the pins straight to the
 registers.
@@ -1006,8 +1062,8 @@ registers.
      - pin low across three APB edges, 3 APB periods (30 ns) with the
        flip-flop's setup and hold
    * - specified
-     - 40 ns (34 core periods, 4 APB periods)
-     - 40 ns (4 APB periods, 34 core periods)
+     - 40 ns, so 35 core edges and at least four APB edges
+     - 40 ns, so four APB edges and at least 34 core edges
 
 From the fall of ``rst_n`` the core runs for two more edges, or three, and the
 ports are ready again 136 edges after the release. From the fall of
@@ -1023,6 +1079,23 @@ and a reset that ends before its clock has given 40 ns of edges leaves the
 domain unreset. An asynchronous clear in ``gsb_rst_sync`` would make the outputs
 known without a clock, but it would also move them between clock edges, so it
 is not used.
+
+The core's counts and ``core_ready`` also start random, and the APB side's
+``jobs_open`` and references follow them through the APB reset. At power-up,
+``rst_n`` must therefore be low, with ``clk`` running, from at least 20 ns
+before ``presetn`` rises. It may rise before or after ``presetn``. The core's
+own reset then reaches the APB side before the release edge and is absorbed as
+the section on job accounting describes, so ``ABORTED`` and ``DONE_COUNT`` read
+0 after the release. ``core_ready`` falls at most four ``clk`` edges (4.7 ns)
+after the pin, crosses in 0.588 ns, and must reach the synchronizer before the
+last ``pclk`` edge ahead of the rise of ``presetn``, which can be 10 ns earlier.
+Without it, a random ``core_ready`` that reads as running past the release lets
+the APB side take the random counts, and a false ``ABORTED`` or ``DONE_COUNT``
+step follows.
+The rule is placed on the pins rather than on software, because no read of
+``STATUS`` can show whether the core has been reset yet. A core that has not
+been reset can read ``CORE_RESET`` = 0 with random counts, so a host could not
+tell when to clear ``ABORTED`` and take its base for ``DONE_COUNT``.
 
 Clocks and modes
 ----------------
@@ -1058,10 +1131,17 @@ APB reset, each through a two-flop ``gsb_sync``, and the two reset pins, each
 through the ``gsb_rst_sync`` of its domain. The order in which they are taken is
 given in the section on resets. The launch register is a qualified crossing. It
 loads on the START write, stays still until the core's take is seen, and the
-core copies it only when it takes the start. The paths between the domains, and
-from ``rst_n`` and ``presetn``, are bounded by ``set_max_delay
+core copies it only when it takes the start. The paths from the APB domain into
+the core, and from ``rst_n`` and ``presetn``, are bounded by ``set_max_delay
 -ignore_clock_latency`` of one core period of the mode (1.176 ns in ``func``,
-10 ns in ``shift``) and excluded from hold checks.
+10 ns in ``shift``). In ``func`` the paths from the core into the APB domain are
+bounded to half a core period (588 ps), because the Gray done count can step at
+two core edges in a row. A bit of one step then arrives before a bit of the
+next step can change, so an APB sample holds at most one step in flight and
+reads a valid code. With one core period, a count going from 0 to 1 to 2 could
+be sampled with the second step's bit and without the first's, as 010, which
+decodes to 3. In ``shift`` no job runs, so both directions keep the 10 ns
+period. None of these paths is checked for hold.
 
 Every register group with an enable has an integrated clock gate whose test
 enable is ``scan_en``. Full scan uses chains of at most 350 flops, each in one

@@ -63,8 +63,25 @@ Attempts
        other nets as special nets crashed the router (signal 11 in
        ``dbITerm::setAccessPoint``). Not wired into the flow.
 
+   * - 3. default spacing and clipped guides
+     - on the globally routed slice, the trunk nets' non-default rule (double
+       spacing) taken off, so that every free M6 track serves them, and their
+       M1-M4 guides clipped to 0.3 um around each pin (a 1 um window clipped
+       nothing, since every lower-layer trunk guide is one 0.57 um pin gcell);
+       then the stock detailed route of the whole slice (4 threads, 31 min)
+     - 0 router markers after 8 iterations; 19.6 um off M5-M6 beyond 1 um of a
+       pin on 9 nets, of which 15.5 um is ``clkmacro_3_column_clk`` on M3 beside
+       an SRAM column although its M5 guide covers that stretch (the router
+       treats guides as a cost, not a limit); reserved tracks clean; slow-corner
+       latency 176.1 to 229.9 ps against 174.1 to 226.7 ps, skew 53.7 ps against
+       52.7 ps. Not wired into the flow, since the rule is still missed.
+
 The copy step of attempt 2 was checked on its own: all 423 trunk wires of the
 routed slice copied into the globally routed database gave the same per-layer
 lengths and the same 29.548 um.
 
-Not run: a full route around fixed trunk wires, and either attempt at the top.
+Three attempts have missed the rule, so it stays open with the best figure, 19.6 um on
+9 nets in the slice (attempt 3, not built into the flow), and 29.5 um on 25 nets and 23.1 um
+on 44 nets in the built layouts. Not run: a full route around fixed trunk wires, and any
+attempt at the top. A remaining way is to route ``clkmacro_3_column_clk`` and the other eight
+nets by hand-placed trunk wires before detailed routing.
