@@ -663,7 +663,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
 utl::info FLW 961 [format "clock branches balanced with %d buffers, mean arrival %.1f to %.1f ps" $inserted \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
-source [file join [file dirname [file normalize [info script]]] scan_restitch.tcl]
+# The chains are not stitched again at the top: there the restitch removes buffers that
+# served only the old links, after which repair_design stopped with signal 11, and its
+# links along the band grew to 531 um.
 
 # timing repair on the propagated tree
 estimate_parasitics -placement
