@@ -508,7 +508,9 @@ module gsb_tb;
     end
 
     // sinks, with stalls of one to stall_burst cycles
-    if (drain_hold) begin
+    // At power-up the outputs are known only from the third clock edge, so the sinks
+    // take nothing before it.
+    if (drain_hold || cycle <= 2) begin
       drain_ready <= 1'b0;
     end else if (drain_stall_left > 0) begin
       drain_stall_left--;
@@ -519,7 +521,7 @@ module gsb_tb;
     end else begin
       drain_ready <= 1'b1;
     end
-    if (offs_hold) begin
+    if (offs_hold || cycle <= 2) begin
       offs_ready <= 1'b0;
     end else if (offs_stall_left > 0) begin
       offs_stall_left--;
