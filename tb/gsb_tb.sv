@@ -472,8 +472,12 @@ module gsb_tb;
       rewound = 1'b1;
     end
 
-    // grid source
-    if (!grid_valid || grid_ready === 1'b1 || rewound) begin
+    // sources
+    // At power-up the ready outputs are known only from the third clock edge, so the
+    // sources offer nothing before it.
+    if (cycle <= 2) begin
+      grid_valid <= 1'b0;
+    end else if (!grid_valid || grid_ready === 1'b1 || rewound) begin
       if (grid_next < grid_total && grid_next < grid_limit && (grid_first || !chance(0, grid_gap))) begin
         grid_valid <= 1'b1;
         grid_data <= grid_mem[grid_next];
@@ -486,7 +490,9 @@ module gsb_tb;
     end
 
     // ograd source, optionally held back until the grid leads by ograd_lead records
-    if (!ograd_valid || ograd_ready === 1'b1 || rewound) begin
+    if (cycle <= 2) begin
+      ograd_valid <= 1'b0;
+    end else if (!ograd_valid || ograd_ready === 1'b1 || rewound) begin
       sample = ograd_next / 4;
       if (ograd_next < ograd_total && (ograd_lead == 0 || grid_next >= ((sample + ograd_lead < grid_total) ?
           sample + ograd_lead : grid_total)) && (ograd_first || !chance(1, ograd_gap))) begin
@@ -498,7 +504,9 @@ module gsb_tb;
     end
 
     // act source
-    if (!act_valid || act_ready === 1'b1 || rewound) begin
+    if (cycle <= 2) begin
+      act_valid <= 1'b0;
+    end else if (!act_valid || act_ready === 1'b1 || rewound) begin
       if (act_next < act_total && (act_first || !chance(2, act_gap))) begin
         act_valid <= 1'b1;
         act_data <= act_mem[act_next];
