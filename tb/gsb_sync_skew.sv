@@ -40,9 +40,12 @@ module gsb_sync #(
     end
   end
 
-  // transport delay, so that every change arrives
-  always @(d)
+  // Transport delay, so that every change arrives. The loop also copies the value that d holds at
+  // time 0, which an event control alone would miss when a random start state differs from it.
+  always begin
     arrived <= #(late_ns) d;
+    @(d);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
