@@ -281,3 +281,48 @@ Not checked
   injection, so ``scripts/top_ir.py`` must stand in for it and its figure go to
   ``signoff/pending``.
 - The bump array is the block's own assumption and must match the chip's bump map.
+
+As built
+--------
+
+Two findings changed what was built. Sign-off adds the specification's 1.8 mW
+for each SRAM to the power of the SRAM's Liberty view, and the kit's views carry
+about 4.7 mW of their own on the workload, so every SRAM counted about 6.5 mW
+and a slice 96.5 mW. Sign-off now reads copies of the views without their own
+power (``scripts/sram_power_lib.py``), and a slice counts 39.6 mW. At that
+power the old grid already held the band's SRAMs within the top's 1.5%, so the
+SRAMs' own straps and the six stacks over them were left out of the build,
+which keeps the routing tracks over the SRAMs and the untested 192 nm stack
+spacing out of the design. The M8 ends at the core's edges, the stack on the
+nearest free M7 track and the centred bump array with five rows a net were
+built.
+
+.. list-table:: Clean build at d866819 (sign-off and ``scripts/top_ir.py``)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - VDD
+     - VSS
+   * - sign-off ir, slice current on one node a pin strap
+     - 3.93%
+     - 3.71%
+   * - own check, top's cells
+     - 0.68%
+     - 0.65%
+   * - own check, band SRAMs
+     - 0.71%
+     - 0.86%
+   * - own check, slice pins
+     - 0.45%
+     - 0.45%
+   * - slice's own drop (its sign-off)
+     - 0.62%
+     - 0.54%
+   * - both levels
+     - 1.32%
+     - 1.40%
+
+DRC passed at the top with the new stacks and M8 ends (0 markers beyond the
+kit's stock ones), and the routing check found no short. All SRAM figures are
+estimates, since the SRAM views are abstract and typical only.

@@ -306,3 +306,38 @@ simulation. The HB cells have not yet been through detailed routing, DRC or
 LVS on this design. The top lost 1.7 ps of setup on one endpoint at the tree
 step. At the top, the 2,340 buffers behind input ports come from the input
 budgets in the SDC, which were not changed.
+
+Routed build
+------------
+
+The changes were built from a clean clone by ``make`` (commits 89d0869 to
+d866819, eight threads). At the top the restitch was taken out before the
+build finished: in the tree step ``repair_design`` stopped with signal 11
+(``dbITerm::getInst`` from ``findFlatDbNet``) right after the restitch had
+destroyed 33 buffers that served only the old links, and the restitch had
+stretched the longest link along the band to 531 um. The top keeps the hold
+cells and its 15 ps margin. Counts are of the final databases (``hold*``
+instances and HB cells).
+
+.. list-table:: Hold cells in the routed levels
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - level
+     - before (second session's build)
+     - after (clean build)
+   * - slice
+     - 4,408 BUFx2
+     - 1,068 (1,043 HB4xp67 from the tree step, 25 BUFx2 from global route)
+   * - top
+     - 8,014 BUFx2
+     - 4,232 (4,093 HB4xp67, 139 BUFx2)
+   * - block (top and four slices)
+     - 25,646
+     - 8,504
+
+Sign-off's workload power of the slice, less its twelve SRAMs, went from 18.34
+to 17.92 mW (96.49 mW less 78.15 mW before, 39.60 mW less 21.68 mW after; the
+SRAM figure fell because sign-off now counts each SRAM at the specification's
+1.8 mW alone). The slice's FF hold slack at sign-off went from +12.3 to
++7.75 ps with the 11 ps margin, and it passes; setup is +7.9 ps at SS.

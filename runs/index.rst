@@ -101,3 +101,30 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 4,219
+   * - top tree step, clean clone (closure_build.rst)
+     - 6
+     - stopped in the tree step (signal 11 after the restitch)
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+   * - slice, clean clone (closure_build.rst)
+     - 6
+     - GDS, SIGNOFF PASS
+     - +7.9
+     - 0
+     - +7.75
+     - 0
+     - 0
+     - 5,534
+   * - top, clean clone (closure_build.rst)
+     - 6
+     - GDS, full sign-off
+     - +46.5
+     - 0
+     - -5.4
+     - 0
+     - 0
+     - 4,265

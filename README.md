@@ -7,59 +7,88 @@ gradient of a 16 x 16 input tile of sixteen channels and the FP32 gradient of
 every sample's coordinates, at four channel updates a cycle. The block is built
 as four hardened channel slices (`gsb_slice`) in a row above a band of top
 logic and SRAMs (`gsb_top`), 52 SRAM macros in all. The specification is
-`doc/plan.rst` and the port and register reference is `doc/interface.rst`.
+`doc/plan.rst`, the port and register reference `doc/interface.rst`, and the
+hand-off notes `doc/integration.rst`.
 
 ![gsb_top, routed, with the routed slice inside each slice](doc/images/gsb_top.png)
 
-The slice passes sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`). The top is
-routed to GDS and has a full sign-off report with 28 checks passing, open on slew at 21
-pins and on the static drop (see Status).
+The block is not signed off. The slice passes sign-off (SIGNOFF PASS). The top
+is routed to GDS and its sign-off is open on hold at FF (19 endpoints, -5.4 ps),
+on the static drop, which sign-off reads at the middle of the slices' pin
+straps, and on its record (see Status).
 
-The RTL is frozen at commit 9ae44c0. Every later change is in the testbench, the
-constraints, the flow and the checks.
+The RTL was frozen at commit 9ae44c0. After it, the reset synchronizers, the
+START and done accounting across the clock domains and one crossing bound were
+changed for a review of the reset plan (cases C and D, findings F1 to F6 and G1
+to G4 in `doc/design_review.rst`); the slice's RTL is unchanged.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures are from the build of a clean clone by `make` at commit d866819 (both
+levels at eight flow threads), its `make -j2 signoff`, and its scripts, unless a
+row names another run.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +8.1 ps, top +31.6 ps (sign-off); flat +8.1 ps | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst), e2457d7 |
-| hold at FF | slack >= 0 | slice +12.3 ps, top +4.0 ps (sign-off, both estimates: the slice's at SRAM inputs on the typical-only SRAM view at twice the derate, the top's on the slice's timing model); flat -7.4 ps (miss, 117 paths into slice 2) | as above |
-| insertion delay through both levels | <= 595 ps | 506.0 ps at SS, 347.6 ps at FF, 19,571 register and SRAM clock pins | `scripts/flat_timing.sh` |
-| clock skew through both levels | <= 100 ps | 43.3 ps at SS, 58.5 ps at FF | as above |
-| sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | bench, e2457d7 |
-| update latency to bank or entry | <= 8 cycles | entry at the end of cycle 6, bank write in cycle 7, over 11,552 updates | `scripts/latency_check.sh`, f90b63b |
-| cells per slice | about 28,000 | 41,179 after synthesis, 45,831 placed (miss, see below) | slice sign-off |
-| cells at the top | about 17,000 | 19,546 after synthesis, 30,184 placed (miss) | top sign-off |
-| SLVT share | <= 32% of cells | slice 18.61%, whole block 17.46% | `scripts/vt_share.py`, routed |
-| slice utilization at the start | 54% | 53.89% | `scripts/check_floorplan.py`, e2ff107 |
-| outline | 2:1, channels <= 12 um | 416.88 x 208.44 um (86,894 um2), channels 9.68 to 10.45 um | `scripts/check_floorplan.py` |
-| scan chains | <= 350 flops, one domain each | slice 16 chains of 225 to 238; block 80 chains of 83 to 290, all flushed | `scripts/scan_shift_sim.py`, routed |
-| static IR drop | <= 1.0% slice, 1.5% top | slice 0.63%; top 10.29% (estimates; miss, see Status) | sign-off (each SRAM at its kit power plus an estimated 1.8 mW) |
-| trunk layers | M5-M6 slice, M6-M7 top | 29.5 um of 3,669 um off its layers in the slice, 23.7 um of 6,550 um at the top (miss) | `scripts/route_rules.py` |
+| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +7.9 ps, top +46.5 ps (sign-off); flat +7.9 ps | sign-off, `scripts/flat_timing.sh` |
+| hold at FF | slack >= 0 | slice +7.75 ps (sign-off, an estimate at SRAM inputs, whose view is typical only); top -5.4 ps on 19 endpoints into slice 1's `act_data` (miss, on the slice's timing model); flat -6.7 ps on 31 paths (miss) | as above |
+| insertion delay through both levels | <= 595 ps | 515.8 ps at SS, 411.7 ps at TT, 357.5 ps at FF, over 19,601 register and SRAM clock pins | `scripts/flat_timing.sh` |
+| clock skew through both levels | <= 100 ps | 48.5 ps at SS, 56.9 ps at TT, 66.3 ps at FF | as above |
+| slew | <= 320 ps | slice clean; top worst 272.1 ps at SS (was 537 ps on 21 pins) | sign-off electrical |
+| sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | sign-off bench |
+| update latency to bank or entry | <= 8 cycles | entry at the end of cycle 6, bank write in cycle 7 | `scripts/latency_check.sh` |
+| cells per slice | about 28,000 | 41,179 after synthesis, 42,493 placed (miss, see below) | sign-off size |
+| cells at the top | about 17,000 | 19,611 after synthesis, 27,543 placed (miss) | sign-off size |
+| SLVT share | <= 32% of cells | slice 20.08%, whole block 18.78% | `scripts/vt_share.py` |
+| slice utilization | 54% at the start | 53.89% at the start, 60.29% placed | `scripts/check_floorplan.py` |
+| outline | 2:1, channels <= 12 um | slice 91.692 x 143.640 um (13,171 um2), die 416.88 x 208.44 um (86,894 um2), fixed at RTL freeze | sign-off goals |
+| scan chains | <= 350 flops, one domain each | slice 16 chains; block 80 chains, all flushed, none exempt | `scripts/scan_shift_sim.py` |
+| static drop, each SRAM at 1.8 mW | <= 2.5% a rail over both levels (slice 1.0%, top 1.5%) | slice 0.62% (VDD), 0.54% (VSS); top 0.71% and 0.86%, both levels 1.32% and 1.40% (estimates, own check); sign-off reads the top at 3.93% and 3.71% at the middle of the slices' pin straps (tool) | sign-off ir, `scripts/top_ir.py` |
+| power on the workload | | slice 39.6 mW, top with its slices 173.5 mW (estimates, SRAMs at 1.8 mW) | sign-off power |
+| trunk layers | M5-M6 slice, M6-M7 top | 10.6 um off its layers on 26 slice nets, 22.4 um on 44 top nets, beyond 1 um of a pin (miss) | `scripts/route_rules.py` |
 | reserved tracks | no shape of the level on them | clean at both levels (449 M6 tracks, 1,629 M7 tracks) | `scripts/route_rules.py` |
-| DRC, LVS | clean | clean at both levels | sign-off |
-| sign-off | SIGNOFF PASS at every level | slice PASS; top open on electrical and ir, 28 checks passed | [slice](runs/gsb_slice_final.rst), [top](runs/gsb_top_final.rst) |
+| DRC, LVS | clean | 0 markers beyond the kit's stock ones, LVS clean, at both levels | sign-off |
+| hand-off views | built and read back | both levels, 52 checks | `scripts/check_views.sh` |
+| sign-off | SIGNOFF PASS at every level | slice PASS (28 checks); top 26 passed, open on slack, ir and record | sign-off |
 
 The cell estimates are missed because the nineteen FP32 arithmetic units of a
 slice hold 32,897 of its standard cells after synthesis. `COALESCE_DEPTH` is set
 to 6, the depth in the accepted range nearest the estimate and the smallest that
-the pipeline allows; depth 8 gave 42,073 cells. Hold repair adds about 7,800
-buffers at the top, nearly all on scan inputs.
+the pipeline allows; depth 8 gave 42,073 cells. Hold repair now uses the kit's
+hold cells and, in the slice, a margin backed by the measured gap to sign-off,
+and the slice's chains are stitched again after the clock tree: the block's hold
+cells fell from 25,646 to 8,504 (`runs/hold_buffers.rst`).
 
 ## Status
 
 Open, in `signoff/pending` with its figure and cause:
 
-- Top slew over the limit at 21 pins (worst 0.54 ns against 0.32 ns), on the
-  dispatch's drivers of the update lanes and on long band nets, which the repair
-  after global route met only on its estimates.
-- Top static drop. Sign-off feeds each slice's current into the middle of its M5 pin
-  straps, where the drop reaches 10.3% (estimate); the top's own cells read at most 1.46% and the
-  band's SRAMs 3.40% (estimates, with the SRAMs' estimated power), which is a real miss of the top grid.
-- Flat hold of -7.4 ps on paths from the top's tile-load registers into slice 2, which
-  the top's view of the slice passes.
-- Trunk wiring off its layers for short track changes at both levels.
+- Top hold at FF: -5.4 ps on 19 endpoints from the tile-load registers into
+  slice 1's `act_data` pins, and -6.7 ps on 31 paths in flat timing. The
+  slice's fast view now carries the slice's own 5% OCV in its hold arcs, so the
+  top sees the real requirement, but its repair, at a 15 ps margin on the
+  flow's estimates, left these paths short at sign-off.
+- Top static drop: sign-off puts each slice's whole current on one node in the
+  middle of each of its M5 pin straps and reads 3.93% (VDD) and 3.71% (VSS)
+  there. The row's reason starts with 'tool:', and `scripts/top_ir.py` stands in:
+  with each slice's current spread over the 1,104 (VDD) and 1,128 (VSS) via
+  stacks that land on its pins, on sign-off's grid, resistances, sources and
+  powers, the top reads at most 0.86% and both levels 1.40% (estimates).
+- Trunk wiring off its layers beyond 1 um of a pin, at both levels; three
+  attempts are recorded in `runs/trunk_layers.rst`.
+- Flat timing, which fails on the same hold paths.
 - The cell estimates, which the locked cell limits (twice the estimates) do not show.
+- `gsb_top:record`, until the top passes.
+
+The make that produced these figures ran in a clean clone: the slice was built
+at commit 89d0869 and the clone was pulled to d866819 before the top was built;
+the content stamps left the slice's stages as built. The slice's sign-off in
+that make failed its gate-level runs from an all-ones start on a bench fault,
+which d866819 fixed; the slice's sign-off was then run again by hand with the
+same command and passed, before the top's run read its report (the top's levels
+check passed). `make -j2 signoff` as a
+whole therefore exits non-zero on the slice's first run, the top's slack and
+ir, flat timing and the trunk rule.
 
 ## Tools
 
@@ -74,12 +103,16 @@ machine lacks.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement, the early sign-off run at both levels, and the floorplan and scan check |
-| `make bench` | the twelve testbench runs (`tb/run.sh`) |
+| `make bench` | the fourteen testbench runs (`tb/run.sh`); sign-off's bench runs the first twelve |
 | `make model` | the bank-pipeline Murphi model and its faulty variants (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | both levels through detailed placement |
-| `make signoff` | every level to GDS, sign-off and the project's own checks (floorplan, scan shift, four-state reset, SLVT share, routing rules, latency, and flat timing with insertion delay and skew) |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views` |
+| `make -j2 signoff` | every level to GDS, the hand-off views, each level's sign-off (the slice's while the top is built) and the project's own checks |
+| `make views` | the hand-off views under `build/views`: GDS (the top's with the slices' layout), LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make check-views` | reads every view back and compares each LEF with its database (`scripts/check_views.sh`) |
+| `make integration-tables` | the generated tables of `doc/integration.rst` |
 | `make picture` | the layout pictures in `doc/images` |
 
-`build/` holds every result and is not committed.
+Each flow stage reruns when the content of what it reads changes
+(`scripts/stage_sum.sh`), so a change to one level's tree step reruns that
+level from its tree step. `build/` holds every result and is not committed.
