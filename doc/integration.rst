@@ -96,9 +96,9 @@ Resets
 ------
 
 ``rst_n`` resets the core clock domain, slices included, and ``presetn`` the APB domain. Both
-are active low and pass through a two-flop synchronizer of their own domain's clock, so neither
-pin needs a timed edge at the chip's side. They may be asserted and released in any order and
-may overlap in any way. No port accepts a transfer while the logic behind it is in reset.
+are active low, and both edges of each pass through a two-flop synchronizer of their own
+domain's clock, so the logic and the ready and valid outputs change only at a clock edge and
+neither pin needs a timed edge at the chip's side. The clocks must run while a pin is low.
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +111,27 @@ may overlap in any way. No port accepts a transfer while the logic behind it is 
    * - ``rst_n``
      - ``clk``
      - west
-     - **[to fill: from the interface specification, section Reset behaviour at the ports
-       (40 ns in the text of this build, with the clocks running)]**
+     - 40 ns from the first ``clk`` edge at which it is low, which is 35 ``clk`` edges
    * - ``presetn``
      - ``pclk``
      - west
-     - **[to fill: as for rst_n]**
+     - 40 ns from the first ``pclk`` edge at which it is low, which is four ``pclk`` edges
 
-**[to fill: the order, if any, and the port behaviour after each reset pin falls and rises, from
-the final interface specification (section Reset behaviour at the ports)]** The interface
-specification governs every reset figure here.
+Both clocks must run from the fall of either pin until 200 ns after it rises (136 ``clk``
+cycles for the core's clearing sweep and four ``pclk`` cycles). After power-up the pins may be
+asserted and released in any order and may overlap, with one condition at power-up:
+``rst_n`` must be low, with ``clk`` running, from at least 20 ns before ``presetn`` rises, so
+that the APB side sees the core's reset before its own registers leave reset.
+
+At power-up the ready and valid outputs and ``apb_pready`` are known, and low, from the second
+rising edge of their clock with the pin low, and ``drain_last`` and ``offs_last`` from the
+third. The neighbours must ignore these ports until then. After ``rst_n`` falls, the core's
+logic is in reset from the third ``clk`` edge, and its ready and valid outputs fall at the
+second; transfers at the first two edges are accepted and then lost with the reset state.
+After ``rst_n`` rises, the core clears every gradient and offset SRAM in a sweep of 128 cycles
+with every ready output low. The interface specification (section Reset behaviour at the
+ports, and Registers for ``STATUS``, ``HELD``, ``DONE_COUNT`` and ``ABORTED``) governs every
+reset figure here.
 
 While ``test_mode`` is high, both pins drive their domain's resets directly, past the
 synchronizers, so that the tester controls reset. Inside the block the path from each reset pin

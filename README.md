@@ -22,6 +22,15 @@ START and done accounting across the clock domains and one crossing bound were
 changed for a review of the reset plan (cases C and D, findings F1 to F6 and G1
 to G4 in `doc/design_review.rst`); the slice's RTL is unchanged.
 
+## Release 1.0
+
+Release 1.0 is built from commit d866819, the commit of the clean build whose
+figures this page gives, and is described in `doc/release.rst`. It is not
+signed off: it goes out from that build's routed databases with the open items
+listed under Status. The hand-off views (GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF and the SDC of each mode) are built by `make views` and read
+back by `make check-views`; the integration notes are `doc/integration.rst`.
+
 ## Targets and results
 
 Figures are from the build of a clean clone by `make` at commit d866819 (both
