@@ -66,7 +66,11 @@ floorplan_run = $(call orfs,$(1),do-floorplan)
 global_place_run = $(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 place_run = $(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 cts_run = $(call orfs,$(1),do-cts)
-route_run = $(call orfs,$(1),do-route)
+route_run = $(call orfs,$(1),$(route_steps_$(1)))
+route_steps_gsb_slice := do-route
+# The top's routed database is the hold repair's, which writes 5_route.odb itself.
+route_steps_gsb_top := do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+eco_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco)
 final_run = $(call orfs,$(1),do-finish) && $(call orfs,$(1),do-gds)
 
 # The top is built on the slice's abstract, one corner a session. CI takes it from the placed slice and a full
@@ -145,13 +149,16 @@ $(call stage,$(1),global_place,floorplan,$(call after,$(1),2_floorplan.odb))
 $(call stage,$(1),place,global_place,$(call after,$(1),3_3_place_gp.odb))
 $(call stage,$(1),cts,place,$(call after,$(1),3_place.odb 3_place.sdc) $(call func_sdc,$(1)))
 $(call stage,$(1),route,cts,$(call after,$(1),4_cts.odb 4_cts.sdc))
-$(call stage,$(1),final,route,$(call after,$(1),5_route.odb 5_route.sdc) \
+$(call stage,$(1),final,$(final_after_$(1)),$(call after,$(1),5_route.odb 5_route.sdc) \
   $(if $(filter gsb_top,$(1)),$(call results,gsb_slice)/6_final.gds))
 $(call stage,$(1),views,final,$(call after,$(1),6_final.odb 6_final.gds 6_final.v 6_final.spef) \
   $(wildcard flow/sdc/$(1).*.sdc) scripts/write_views.tcl)
 endef
 
+final_after_gsb_slice := route
+final_after_gsb_top := eco
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+$(eval $(call stage,gsb_top,eco,route,$(call after,gsb_top,5_3_fillcell.odb 5_1_grt.sdc) flow/scripts/eco_hold.tcl))
 $(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_slice,$(abstract_inputs_$(SLICE_ABSTRACT_FROM))) \
   $(call func_sdc,gsb_slice) flow/scripts/abstract.tcl))
 

@@ -1446,6 +1446,15 @@ project's own script places the trunk buffers and gives each trunk net its
 layers. Insertion delay and skew are measured flat across the hierarchy on the
 final layout.
 
+Hold at the slices' input pins is judged against the slices' timing views, whose
+hold arcs carry the slice's own latency and 5% on-chip variation. The launch and
+capture clocks of these paths come down different trunks, whose routed delays
+differ from the estimates that the tree step repairs on. The routed top is
+therefore repaired for hold once more on its own extraction, at SS and FF, with
+an 8 ps margin that covers the change from routing it again and the gap between
+the top's view of the slices and flat timing, and is then routed again on its
+guides.
+
 Power grid and IR drop
 ----------------------
 

@@ -128,3 +128,12 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 4,265
+   * - top, hold repair on the routed clean build (gsb_top_eco.rst)
+     - 6
+     - routed again, flow extraction
+     - +47.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,271

@@ -12,13 +12,14 @@ config=flow/$level/config.mk
 test -f "$config" || { echo "stage_sum: no $config" >&2; exit 1; }
 
 # sections of config.mk by stage
-headers='design|memories|libraries and corners|electrical repair|synthesis|floorplan|placement|timing repair, from the tree on|clock tree|routing|final report'
+headers='design|memories|libraries and corners|electrical repair|synthesis|floorplan|placement|timing repair, from the tree on|clock tree|routing|hold repair on the routed top|final report'
 case $stage in
   synth) sections='synthesis' ;;
   floorplan) sections='floorplan' ;;
   global_place | place) sections='placement' ;;
   cts) sections='timing repair, from the tree on|clock tree' ;;
   route) sections='timing repair, from the tree on|routing' ;;
+  eco) sections='timing repair, from the tree on|hold repair on the routed top' ;;
   final) sections='final report' ;;
   abstract | views) sections='all' ;;
   *) echo "stage_sum: unknown stage $stage" >&2; exit 1 ;;

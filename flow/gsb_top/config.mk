@@ -114,6 +114,12 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # routing
 export MIN_CLK_ROUTING_LAYER = M6
 
+# hold repair on the routed top
+# The slices' input pins take their hold requirement from the slices' views, and the tree
+# step's repair on estimated wires left up to 5.4 ps of it open at FF. They are repaired
+# again on the extracted layout, with a margin for the change that the new routing brings.
+export ECO_HOLD_MARGIN = 8
+
 # final report
 # Sign-off judges the static drop from the bumps. The flow's own analysis would stop
 # on M8 and M9, which the platform gives no resistance.
