@@ -70,7 +70,8 @@ route_run = $(call orfs,$(1),$(route_steps_$(1)))
 route_steps_gsb_slice := do-route
 # The top's routed database is the hold repair's, which writes 5_route.odb itself.
 route_steps_gsb_top := do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
-eco_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco)
+eco_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract) && \
+  $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco)
 final_run = $(call orfs,$(1),do-finish) && $(call orfs,$(1),do-gds)
 
 # The top is built on the slice's abstract, one corner a session. CI takes it from the placed slice and a full
@@ -158,7 +159,8 @@ endef
 final_after_gsb_slice := route
 final_after_gsb_top := eco
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
-$(eval $(call stage,gsb_top,eco,route,$(call after,gsb_top,5_3_fillcell.odb 5_1_grt.sdc) flow/scripts/eco_hold.tcl))
+$(eval $(call stage,gsb_top,eco,route,$(call after,gsb_top,5_3_fillcell.odb 5_1_grt.sdc) \
+  flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl))
 $(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_slice,$(abstract_inputs_$(SLICE_ABSTRACT_FROM))) \
   $(call func_sdc,gsb_slice) flow/scripts/abstract.tcl))
 

@@ -326,3 +326,9 @@ built.
 DRC passed at the top with the new stacks and M8 ends (0 markers beyond the
 kit's stock ones), and the routing check found no short. All SRAM figures are
 estimates, since the SRAM views are abstract and typical only.
+
+Sign-off 1.6d was run once more on the clean build's routed top
+(``signoff run signoff/gsb_top.toml --only ir``, 245 s). It read the same
+3.93% (VDD) and 3.71% (VSS) at the same nodes, in the middle of slice 2's and
+slice 3's M5 pin straps, so the row keeps its reason and the own check stands
+in.

@@ -3,13 +3,11 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# extracted parasitics, one copy a corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/5_4_eco.spef
-write_spef $spef
+# The routed top's parasitics come from a session of their own, because extract_parasitics
+# writes every net's wiring again in connected order and leaves out the router's min-area
+# patches. Routed again from such wiring, the top showed some 261,000 markers.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
 
 proc eco_report {title} {
@@ -66,9 +64,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The guides of the nets on changed cells are renewed, and the whole top is routed again on
-# its guides. Read back from the database, the routed top showed some 261,000 markers in the
-# router's first passes, so keeping the other nets' wiring would have meant rerouting them anyway.
+# Nets on changed cells get new guides, and the whole top is routed again on its guides.
+# Routed around the kept wiring, the first pass alone took as long as a full one and
+# still ended near 1,000 markers.
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -76,12 +74,6 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 utl::info FLW 971 "eco: [dict size $nets] nets on changed cells"
@@ -104,9 +96,6 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$arguments
-if {[repair_antennas]} {
-  detailed_route {*}$arguments
-}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 972 "eco: nets are left unrouted"
@@ -115,12 +104,14 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-# timing on the new extraction
+# timing on the new extraction, after the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 eco_report "after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
