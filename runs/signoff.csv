@@ -27,7 +27,7 @@ gsb_top,exceptions,16
 gsb_top,hold_slack_ns,0.008929
 gsb_top,max_delays_ns,11.764
 gsb_top,period_ns,1.176
-gsb_top,power_mw,15.086
+gsb_top,power_mw,173.487
 gsb_top,setup_slack_ns,0.04782
 gsb_top,synth_cells,19611
 gsb_top,timed_endpoints,21926
