@@ -1535,13 +1535,14 @@ Estimates
      - 41,179 standard cells after synthesis at depth 6, of which the nineteen
        FP32 units hold 32,897, and 12 SRAMs. Placed and routed, 42,493: 40,497
        logic cells and repair buffers, 928 clock buffers and gates, and 1,068
-       hold cells (clean build at d866819)
+       hold cells (clean builds at d866819 and 7ff4f6e)
    * - top cells
      - 17,000
      - 19,611 standard cells after synthesis, the 4 slices and 4 SRAMs. Placed
-       and routed, 27,543: 22,150 logic cells and repair buffers (553 of them
-       repeaters on long band nets), 1,161 clock buffers and gates, and 4,232
-       hold cells (clean build at d866819)
+       and routed, 27,599: 22,150 logic cells and repair buffers (553 of them
+       repeaters on long band nets), 1,161 clock buffers and gates, and 4,288
+       hold cells, 56 of them from the repair on the routed top (clean build
+       at 7ff4f6e)
    * - slice outline and die
      - 81.11 x 126.90 um, 374.76 x 187.38 um
      - 91.692 x 143.640 um (slice floorplan), 416.88 x 208.44 um (top

@@ -187,3 +187,7 @@ Open items
      - no row in ``runs/signoff.csv``
      - until the top passes
 
+The hold miss was closed after the release by a hold repair on the routed top
+(``runs/gsb_top_eco.rst``), which release 1.0's databases do not carry. The
+build with it (``runs/closure_build2.rst``) passes every sign-off check at the
+top but the drop's tool row.

@@ -137,3 +137,21 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 4,271
+   * - slice, clean clone 2 (closure_build2.rst)
+     - 6
+     - GDS, SIGNOFF PASS
+     - +7.9
+     - 0
+     - +7.75
+     - 0
+     - 0
+     - 5,534
+   * - top, clean clone 2, hold repair after routing (closure_build2.rst)
+     - 6
+     - GDS, full sign-off
+     - +47.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,271

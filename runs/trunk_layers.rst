@@ -85,3 +85,8 @@ Three attempts have missed the rule, so it stays open with the best figure, 19.6
 on 44 nets in the built layouts. Not run: a full route around fixed trunk wires, and any
 attempt at the top. A remaining way is to route ``clkmacro_3_column_clk`` and the other eight
 nets by hand-placed trunk wires before detailed routing.
+
+The hold repair on the routed top routes the whole top again on its guides. In
+the clean build at 7ff4f6e the top then read 18.3 um off M6-M7 on 40 trunk
+nets, against 22.4 um on 44 before; the slice was unchanged at 10.6 um on 26
+nets.
