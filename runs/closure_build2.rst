@@ -24,8 +24,11 @@ the top's power without its slices (15.086 mW against 173.49 mW). The power
 was recorded again from ``power`` and ``levels`` (d9b4178), and the top's
 sign-off was run again with the same command at d9b4178
 (``make -o signoff-gsb_slice signoff-gsb_top``): SIGNOFF OPEN, 29 checks
-passed, ``record`` among them, and ``ir`` open on its tool row. The figures
-below are the same in both runs.
+passed, ``record`` among them, and ``ir`` open on its tool row. The clone
+was then pulled to 1b598cd, and one ``make -j2 signoff`` in it, with every
+stage kept by its stamps, gave SIGNOFF PASS at ``gsb_slice`` and SIGNOFF OPEN
+at ``gsb_top`` (29 passed, ``ir`` open). The figures below are the same in
+all three runs.
 
 .. list-table::
    :header-rows: 1

@@ -87,15 +87,19 @@ Open, in `signoff/pending` with its figure and cause:
   attempts are recorded in `runs/trunk_layers.rst`.
 - The cell estimates, which the locked cell limits (twice the estimates) do not show.
 
-The figures come from one clean clone, built in steps (`runs/closure_build2.rst`).
-Both levels were built through routing at 09b4ffd; the clone was pulled to
-fd01c32, whose only flow change is the top's hold repair after routing, and
-the content stamps kept every earlier stage. `make -j2 signoff` at 7ff4f6e gave
-SIGNOFF PASS at the slice and failed the top on one recorded figure (its power
-had been recorded without the slices), besides the drop's tool row. After the
-power was recorded again, the top's sign-off alone was run again at d9b4178
-with the same command: SIGNOFF OPEN, 29 checks passed and only `ir` open on its tool row. `make -j2 signoff` as a whole exits
-non-zero while the drop's row and the trunk rule stay open.
+The figures come from one clean clone, built in steps
+(`runs/closure_build2.rst`). Both levels were built through routing at 09b4ffd;
+the clone was pulled to fd01c32, whose only flow change is the top's hold repair
+after routing, and the content stamps kept every earlier stage. `make -j2
+signoff` at 7ff4f6e gave SIGNOFF PASS at the slice and failed the top on one
+recorded figure (its power had been recorded without the slices), besides the
+drop's tool row. After the power was recorded again, the top's sign-off alone
+was run again at d9b4178 with the same command: SIGNOFF OPEN, 29 checks passed
+and only `ir` open on its tool row. One `make -j2 signoff` at 1b598cd in the
+same clone, pulled clean, with every stage kept by its stamps, then gave the
+same: SIGNOFF PASS at the slice and SIGNOFF OPEN at the top with only `ir` open.
+`make -j2 signoff` as a whole exits non-zero while the drop's row and the trunk
+rule stay open.
 
 ## Tools
 
