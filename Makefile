@@ -189,6 +189,17 @@ picture:
 	  klayout -zz -r scripts/layout_picture.py > $(BUILD)/picture/$(name).png.log 2>&1; status=$$?; \
 	  grep layout_picture: $(BUILD)/picture/$(name).png.log; test $$status -eq 0; } && ) true
 
+# Placement and supply wiring from the tree step to the final database. The global route's repair is the
+# route stage's named cell-changing step, and the top's hold repair on the routed top (eco) the other; their
+# cells are reported apart, and any other difference fails.
+compare_placement = openroad -python -exit scripts/compare_placement.py $(call after,$(1),4_cts.odb 6_final.odb) \
+  --step global_route_repair=$(call results,$(1))/5_1_grt.odb \
+  $(if $(filter gsb_top,$(1)),--hold-repair-cells $(BUILD)/$(1)/reports/asap7/$(1)/base/5_4_eco_cells.rpt)
+
+.PHONY: compare-placement
+compare-placement: $(foreach name,$(LEVELS),$(call stamp,$(name),final).done)
+	@status=0; $(foreach name,$(LEVELS),$(call compare_placement,$(name)) || status=1;) exit $$status
+
 # sign-off
 # The project's own sign-off scripts join SIGNOFF_SCRIPTS as they are written, each as a command that exits
 # non-zero on a miss, followed by '|| status=1;'. Every level and script runs even after a miss.
@@ -201,7 +212,8 @@ SIGNOFF_SCRIPTS := $(foreach name,$(LEVELS),openroad -python -exit scripts/check
   $(if $(filter gsb_top,$(name)),$(call results,gsb_slice)/6_final.odb) || status=1; \
   openroad -python -exit scripts/vt_share.py $(call results,$(name))/6_final.odb \
   $(if $(filter gsb_top,$(name)),--block 'u_slice*=$(call results,gsb_slice)/6_final.odb') || status=1; \
-  openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1;) \
+  openroad -python -exit scripts/route_rules.py $(name) $(call results,$(name))/6_final.odb || status=1; \
+  $(call compare_placement,$(name)) || status=1;) \
   scripts/latency_check.sh --threads $(THREADS) || status=1; \
   scripts/flat_timing.sh --threads $(THREADS) || status=1; \
   $(PYTHON) scripts/top_ir.py --threads $(THREADS) || status=1; \

@@ -89,6 +89,10 @@ set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # asynchronous resets
 # rst_n and presetn are sampled by the two-flop reset synchronizers, which take both edges on a clock edge, so the pins are bounded to one core period and not checked for hold
+# The bound needs an arrival to start from: each pin takes a zero input delay on the clock of its synchronizer,
+# and the bound then replaces that clock's requirement from the pin edge to the first flop.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock apb_clk [get_ports presetn]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

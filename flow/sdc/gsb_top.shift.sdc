@@ -87,6 +87,9 @@ set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # asynchronous resets
 # test mode passes rst_n and presetn around the reset synchronizers to the registers, so the tester changes them between clock edges, bounded to the 10 ns period and not checked for hold
+# As in functional mode, each pin takes a zero input delay on its domain's clock so that the bound has an arrival.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock apb_clk [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
