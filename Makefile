@@ -160,7 +160,7 @@ final_after_gsb_slice := route
 final_after_gsb_top := eco
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 $(eval $(call stage,gsb_top,eco,route,$(call after,gsb_top,5_3_fillcell.odb 5_1_grt.sdc) \
-  flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl))
+  flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl flow/scripts/trunk_nets.tcl))
 $(eval $(call stage,gsb_slice,abstract,$(SLICE_ABSTRACT_FROM),$(call after,gsb_slice,$(abstract_inputs_$(SLICE_ABSTRACT_FROM))) \
   $(call func_sdc,gsb_slice) flow/scripts/abstract.tcl))
 

@@ -134,9 +134,16 @@ ports, and Registers for ``STATUS``, ``HELD``, ``DONE_COUNT`` and ``ABORTED``) g
 reset figure here.
 
 While ``test_mode`` is high, both pins drive their domain's resets directly, past the
-synchronizers, so that the tester controls reset. Inside the block the path from each reset pin
-is bounded to one core period of the mode (1.176 ns in ``func``, 10 ns in ``shift``) and is not
-checked for hold.
+synchronizers, so that the tester controls reset.
+
+Inside the block the path from each reset pin is bounded to one core period of the mode
+(1.176 ns in ``func``, 10 ns in ``shift``) and is not checked for hold. The SDCs give each pin
+a zero input delay on the clock of the domain that it resets (``rst_n`` on ``core_clk``,
+``presetn`` on ``apb_clk``), so that the bound starts at the pin's edge and replaces the clock's
+own requirement: in ``func`` it times the wire and buffers from the pin to the synchronizer's
+first flop, and in ``shift`` the reset distribution from the pin to every register of the
+domain. The bound is a limit on the block's internal delay only; the pins keep no timing
+requirement at the chip's side, since the synchronizers take both edges at a clock edge.
 
 Port budgets
 ------------
@@ -193,9 +200,9 @@ is 0. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output 
      -
    * - ``rst_n``, ``presetn``
      - west
-     - asynchronous
-     - asynchronous
-     -
+     - asynchronous; 0 ps, bounded to 1.176 ns inside
+     - asynchronous; 0 ps, bounded to 10 ns inside
+     - ``core_clk``, ``apb_clk``
 
 ``core_clk`` runs at 1.176 ns in ``func`` and 10 ns in ``shift``, and ``apb_clk`` at 10 ns in
 both. Paths between the two clocks stay inside the block. The scan pins keep a tenth of the

@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets on changed cells get new guides, and the whole top is routed again on its guides.
+# Nets on changed cells get new guides, and every net of the top but the fixed clock trunks is
+# routed again on its guides.
 # Routed around the kept wiring, the first pass alone took as long as a full one and
 # still ended near 1,000 markers.
 set nets [dict create]
@@ -78,12 +79,21 @@ foreach inst $changed {
 }
 utl::info FLW 971 "eco: [dict size $nets] nets on changed cells"
 global_route -end_incremental
+# The clock trunks keep the fixed wires of the trunk pass (trunk_route.tcl); the repair changes no
+# clock net, and the router routes the other nets around them.
+source [file join [file dirname [info script]] trunk_nets.tcl]
+foreach net [trunk_nets $block] {
+  set kept([$net getId]) 1
+}
+set destroyed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL" && ![info exists kept([$net getId])]} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
+utl::info FLW 973 "eco: [array size kept] trunk wires kept, $destroyed wires routed again"
 
 # routing as in the flow's own step
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
