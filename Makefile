@@ -66,10 +66,13 @@ floorplan_run = $(call orfs,$(1),do-floorplan)
 global_place_run = $(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 place_run = $(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 cts_run = $(call orfs,$(1),do-cts)
-route_run = $(call orfs,$(1),$(route_steps_$(1)))
-route_steps_gsb_slice := do-route
+# The clock trunks are routed between global and detailed routing (flow/scripts/trunk_route.tcl).
+route_run = $(call orfs,$(1),do-5_1_grt) && \
+  $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk) && \
+  $(call orfs,$(1),$(route_steps_$(1)))
+route_steps_gsb_slice := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # The top's routed database is the hold repair's, which writes 5_route.odb itself.
-route_steps_gsb_top := do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+route_steps_gsb_top := do-5_2_route do-5_3_fillcell do-5_route.sdc
 eco_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract) && \
   $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco)
 final_run = $(call orfs,$(1),do-finish) && $(call orfs,$(1),do-gds)
@@ -149,7 +152,8 @@ $(call stage,$(1),floorplan,synth,$(call after,$(1),1_2_yosys.v 1_synth.sdc 1_sy
 $(call stage,$(1),global_place,floorplan,$(call after,$(1),2_floorplan.odb))
 $(call stage,$(1),place,global_place,$(call after,$(1),3_3_place_gp.odb))
 $(call stage,$(1),cts,place,$(call after,$(1),3_place.odb 3_place.sdc) $(call func_sdc,$(1)))
-$(call stage,$(1),route,cts,$(call after,$(1),4_cts.odb 4_cts.sdc))
+$(call stage,$(1),route,cts,$(call after,$(1),4_cts.odb 4_cts.sdc) \
+  flow/scripts/trunk_route.tcl flow/scripts/trunk_pass.tcl flow/scripts/trunk_nets.tcl)
 $(call stage,$(1),final,$(final_after_$(1)),$(call after,$(1),5_route.odb 5_route.sdc) \
   $(if $(filter gsb_top,$(1)),$(call results,gsb_slice)/6_final.gds))
 $(call stage,$(1),views,final,$(call after,$(1),6_final.odb 6_final.gds 6_final.v 6_final.spef) \

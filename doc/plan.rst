@@ -1367,6 +1367,20 @@ reach a free track. Such shapes must lie within 1 um of the pin, nearly four
 cell rows, which covers the stack and one jog. All other trunk wiring is on the
 trunk layers.
 
+The trunks are routed before every other net, alone, with every supply strap and
+its vias, every reserved-track obstruction, the SRAM and slice obstructions and
+every pin shape in place, and with the layers below the trunk layers blocked
+outside 0.6 um of each trunk pin; their wires are then fixed, and the other nets
+are routed around them. Because the windows of all trunk pins are open at once, a
+trunk can still pass through another trunk's window on a lower layer; such nets
+are routed again alone inside their own windows. The guides that global routing
+gives the trunks, and the split between the two trunk layers, are unchanged. The
+tree's double-spacing rule is taken off the trunks for routing: between reserved
+tracks it leaves a trunk two of the five M6 tracks in a slice and one of the
+four M7 tracks at the top, and a trunk pass with it ended with 193 markers in the
+slice, against none without it. The trunks are then spaced like any other net,
+and sign-off's extraction times them as routed.
+
 Every fifth M6 track over each slice is kept free of the slice's shapes for the
 top's routing, and every fourth M7 track over the block is kept free for the
 chip's cross-cluster buses. M6 is horizontal and M7 vertical, both at a 64 nm

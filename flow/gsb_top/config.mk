@@ -114,10 +114,10 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # routing
 export MIN_CLK_ROUTING_LAYER = M6
 # The clock trunks are routed first, alone and on their layers, and fixed before the other nets
-# (trunk_route.tcl; the specification, section Layers and reserved tracks). The lower layers stay
-# open within TRUNK_PIN_WINDOW of each trunk pin, inside the TRUNK_PIN_ACCESS that the trunk rule
+# (trunk_route.tcl and trunk_pass.tcl, which the Makefile runs between global and detailed
+# routing; the specification, section Layers and reserved tracks). The lower layers stay open
+# within TRUNK_PIN_WINDOW of each trunk pin, inside the TRUNK_PIN_ACCESS that the trunk rule
 # allows, and nets that still run outside it are routed again alone, up to TRUNK_REPAIR_ROUNDS times.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_route.tcl
 export TRUNK_PIN_WINDOW = 0.6
 export TRUNK_PIN_ACCESS = 1.0
 export TRUNK_ROUTE_ITERATIONS = 20
