@@ -8,13 +8,13 @@ gsb_slice,core_area_um2,12667
 gsb_slice,die_area_um2,13170.6
 gsb_slice,excepted_endpoints,0
 gsb_slice,exceptions,4
-gsb_slice,hold_slack_ns,0.00775
+gsb_slice,hold_slack_ns,0.006627
 gsb_slice,period_ns,1.176
-gsb_slice,power_mw,39.6002
-gsb_slice,setup_slack_ns,0.007882
+gsb_slice,power_mw,39.5948
+gsb_slice,setup_slack_ns,0.014283
 gsb_slice,synth_cells,41179
 gsb_slice,timed_endpoints,18524
-gsb_slice,wire_length_um,192992
+gsb_slice,wire_length_um,192273
 gsb_top,bench_channel_updates_per_cycle,4
 gsb_top,bench_cycles,5348
 gsb_top,bench_workload_window_end_ns,4741
