@@ -1466,8 +1466,8 @@ capture clocks of these paths come down different trunks, whose routed delays
 differ from the estimates that the tree step repairs on. The routed top is
 therefore repaired for hold once more on its own extraction, at SS and FF, with
 an 8 ps margin that covers the change from routing it again and the gap between
-the top's view of the slices and flat timing, and is then routed again on its
-guides.
+the top's view of the slices and flat timing, and every net but the fixed
+clock trunks is then routed again on its guides.
 
 Power grid and IR drop
 ----------------------

@@ -1,5 +1,210 @@
-Songyuan-GSB release 1.0
-========================
+Songyuan-GSB releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 hands the grid-sample backward engine to chip integration as the hard macro
+``gsb_top``, with the hardened slice ``gsb_slice`` inside it. It is built from commit 635f2db
+by one ``make -j2 signoff`` in a fresh clone with an empty build folder, in a single invocation
+(194 minutes, the flow at eight threads), and its release bars were run on that build with
+``signoff run --release`` at both levels (``runs/release_1_1.rst``). The contents are as listed for
+release 1.0 below.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- Hold repair on the routed top: the ``eco`` stage extracts the routed top, repairs hold at SS
+  and FF with an 8 ps margin using the kit's hold cells, legalizes only the new cells and routes
+  the top again (``runs/gsb_top_eco.rst``). It closed the top's hold miss at FF.
+- Clock trunks routed first: between global and detailed routing, each level's trunk nets are
+  routed alone on their layers, with the lower layers blocked outside 0.6 um of each trunk pin,
+  and fixed; nets still off their layers are routed again alone inside their own windows; the
+  other nets are then routed around them, and the top's hold repair keeps them
+  (``flow/scripts/trunk_route.tcl``, ``runs/trunk_layers.rst``). The trunks are routed at default
+  spacing instead of the tree's double spacing (the specification, section Layers and reserved
+  tracks). No instance of the tree step's database is added, removed, moved, resized or swapped
+  by it within the build; the comparison from each level's tree step to its final database shows
+  this at both levels. The change is not routing-only at the top, measured against the closure
+  build: the slice's new routing changed its timing views (its clock insertion 200.7 to 204.2 ps
+  at SS), which the top's synthesis and timing-driven placement read, so the top was placed and
+  its tree built again, and its tree-step database differs from the closure build's in 15,534
+  instances (``runs/release_1_1.rst``). The slice's tree step is the closure build's, stamps and
+  database alike.
+- Reset pins: the top's SDCs give ``rst_n`` and ``presetn`` a zero input delay on the clock of
+  their synchronizers, so that their one-period bound (10 ns in ``shift``) is timed; before, the
+  synchronizers' first flops were unconstrained (integration notes, section Resets). The top's
+  tree-step database is the same as the closure build's under the new constraints.
+- ``scripts/compare_placement.py`` and ``make compare-placement``: placement and supply wiring
+  from each level's tree step to its final database, with fillers, the global route's repair and
+  the top's hold repair reported apart. ``make -j2 signoff`` runs it.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - level or check
+     - verdict
+     - run
+   * - ``gsb_slice``
+     - SIGNOFF PASS
+     - 29 checks passed (the lock among them), 5 not applicable, in the release build's
+       ``make -j2 signoff``
+   * - ``gsb_top``
+     - SIGNOFF OPEN
+     - 30 checks passed; only ``ir`` open, on its 'tool:' row
+   * - ``signoff run --release``, both levels
+     - slice SIGNOFF PASS; top SIGNOFF FAIL
+     - on the same build: the slice passes every bar (29 checks); at the top the release bars
+       fail the open ``ir`` row alone (30 checks passed)
+   * - floorplan, scan shift, four-state reset, SLVT share, update latency
+     - pass
+     - ``scripts/check_floorplan.py``, ``scan_shift_sim.py``, ``xcheck_reset.sh``,
+       ``vt_share.py`` (block 18.73%), ``latency_check.sh``
+   * - routing rules
+     - pass at both levels
+     - ``scripts/route_rules.py``: trunk wiring on its layers beyond pin access, reserved tracks
+       clean
+   * - placement from the tree step to the final database
+     - PLACEMENT KEPT at both levels
+     - ``scripts/compare_placement.py``, with the global route's repair (slice 50 cells, top 353)
+       and the top's hold repair on the routed top (107 cells) reported apart
+   * - flat timing
+     - pass
+     - both modes at SS, TT and FF; figures below
+   * - the top's own drop check
+     - pass
+     - 0.71% (VDD) and 0.86% (VSS) at the top, 1.32% and 1.40% over both levels (estimates)
+   * - view check (``scripts/check_views.sh``)
+     - pass
+     - every view of both levels read back (51 checks), each LEF's outline and pins as in its
+       database
+
+``make -j2 signoff`` exited 0.
+
+Rule reports
+~~~~~~~~~~~~
+
+``scripts/route_rules.py`` on the final databases of the release build, as printed by its ``make
+-j2 signoff``. The slice:
+
+.. code-block:: text
+
+   PASS reserved M6 tracks (every 5) = 449 of 449
+     trunk wiring: M2 164.340 um, M3 166.341 um, M4 108.900 um, M5 2131.700 um, M6 964.896 um
+   PASS clk trunk nets without a routed wire = 0
+   PASS clk trunk wiring off M5-M6 outside pin access = 0.000 um on 0 nets
+   PASS signal nets of two or more pins without a routed wire = 0
+   PASS shapes on reserved M6 tracks = 0 (0 signal patch, 0 signal via, 0 signal wire)
+
+The top:
+
+.. code-block:: text
+
+   PASS reserved M7 tracks (every 4) = 1629 of 1629
+     trunk wiring: M2 284.139 um, M3 288.849 um, M4 136.041 um, M5 58.968 um, M6 4008.240 um, M7 1608.128 um
+   PASS clk trunk nets without a routed wire = 0
+   PASS clk trunk wiring off M6-M7 outside pin access = 0.000 um on 0 nets
+     trunk wiring: M2 5.508 um, M3 6.975 um, M4 3.459 um, M5 1.184 um, M6 20.456 um, M7 103.296 um
+   PASS pclk trunk nets without a routed wire = 0
+   PASS pclk trunk wiring off M6-M7 outside pin access = 0.000 um on 0 nets
+   PASS signal nets of two or more pins without a routed wire = 0
+   PASS shapes on reserved M7 tracks = 0 (0 signal patch, 0 signal via, 0 signal wire, 0 supply via)
+
+Results
+~~~~~~~
+
+Figures marked as estimates rest on the kit's SRAM models, which are abstract and typical only,
+each SRAM taken at 1.8 mW (integration notes, section SRAM power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - specification
+     - ``gsb_slice``
+     - ``gsb_top``
+   * - setup slack, func, SS / TT / FF
+     - >= 0
+     - +14.3 / +307.4 / +373.8 ps
+     - +40.5 / +249.5 / +318.0 ps
+   * - hold slack, func, SS / TT / FF
+     - >= 0
+     - +25.3 / +16.4 / +6.6 ps (an estimate where the path ends at an SRAM)
+     - +27.6 / +17.7 / +5.8 ps
+   * - setup slack, shift, SS; hold in shift
+     - >= 0
+     - +4,728.5 ps; as func
+     - +4,710.9 ps; as func
+   * - flat setup and hold, through both levels
+     - >= 0
+     -
+     - func setup +14.3 ps at SS; hold +23.2 ps at SS, +13.2 ps at TT, +2.9 ps at FF; shift setup
+       +4,612 ps at SS
+   * - insertion delay and skew, flat
+     - <= 595 ps, <= 100 ps
+     -
+     - 537.8 ps, 64.9 ps at SS; 431.0 ps, 70.8 ps at TT; 375.0 ps, 78.6 ps at FF
+   * - static drop (estimate)
+     - 2.5% over both levels
+     - 0.62% VDD, 0.54% VSS
+     - 0.71% VDD, 0.86% VSS at the top and 1.32% and 1.40% over both levels (own check);
+       3.93% and 3.71% in sign-off (tool)
+   * - power on the workload (estimate)
+     -
+     - 39.6 mW
+     - 173.4 mW with the four slices
+   * - placed cells; hold cells
+     -
+     - 42,493; 1,068
+     - 27,652; 4,358 (4,176 from the tree step, 75 from the global route's repair, 107 from
+       the hold repair on the routed top)
+   * - SLVT share
+     - <= 32%
+     - 20.08%
+     - 18.73% of the block
+   * - trunk wiring off its layers beyond 1 um of a pin
+     - none
+     - 0.000 um (10.575 um on 26 nets in the closure build)
+     - 0.000 um (18.274 um on 40 nets in the closure build)
+   * - DRC, LVS
+     - clean
+     - 0 beyond stock, clean
+     - 0 beyond stock, clean
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - item
+     - figure
+     - cause and state
+   * - top static drop in sign-off
+     - 3.93% VDD, 3.71% VSS
+     - tool: each slice's current is put on one node a pin strap. The top's own check stands
+       in and passes
+   * - cell estimates
+     - 41,179 and 19,611 after synthesis
+     - the nineteen FP32 units; the locked cell limits are twice the estimates
+   * - hold and skew margins
+     - flat hold +2.9 ps at FF, flat skew 78.6 ps at FF
+     - within the limits; smaller margins than the closure build's (+7.3 ps, 66.4 ps), from the
+       top's later clock arrival after its trunks were routed again and its placement built
+       again on the slice's new views
+   * - the top's scan chains
+     - placement-time chains
+     - the top keeps the chains stitched at placement, since stitching them again after the
+       tree crashed ``repair_design``; not part of this release's changes
+
+Release 1.0
+-----------
 
 Release 1.0 hands the grid-sample backward engine to chip integration as the hard macro
 ``gsb_top``, with the hardened slice ``gsb_slice`` inside it. It is built from commit
@@ -10,7 +215,7 @@ that they read had changed. Release 1.0 is not signed off: it goes out from this
 database with the open items below.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +243,7 @@ Contents
        TT and FF, netlist, SPEF and the SDC of the ``func`` and ``shift`` modes
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +285,7 @@ Verdicts
      - every view of both levels read back, each LEF's outline and pins as in its database
 
 Rule reports
-------------
+~~~~~~~~~~~~
 
 ``scripts/route_rules.py`` on the final databases of d866819, as printed by ``make -j2
 signoff``. The slice:
@@ -112,7 +317,7 @@ The top:
    PASS shapes on reserved M7 tracks = 0 (0 signal patch, 0 signal via, 0 signal wire, 0 supply via)
 
 Results
--------
+~~~~~~~
 
 Figures marked as estimates rest on the kit's SRAM models, which are abstract and typical only,
 each SRAM taken at 1.8 mW (integration notes, section SRAM power).
@@ -159,7 +364,7 @@ each SRAM taken at 1.8 mW (integration notes, section SRAM power).
      - 0 beyond stock, clean
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

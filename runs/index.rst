@@ -155,3 +155,21 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 4,271
+   * - slice, release 1.1 build, trunks routed first (release_1_1.rst)
+     - 6
+     - GDS, SIGNOFF PASS
+     - +14.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,534
+   * - top, release 1.1 build, trunks routed first, hold repair after routing (release_1_1.rst)
+     - 6
+     - GDS, full sign-off
+     - +40.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 4,277

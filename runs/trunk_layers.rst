@@ -80,7 +80,120 @@ The copy step of attempt 2 was checked on its own: all 423 trunk wires of the
 routed slice copied into the globally routed database gave the same per-layer
 lengths and the same 29.548 um.
 
-Three attempts have missed the rule, so it stays open with the best figure, 19.6 um on
+4. Trunks first in the full design (built into the flow)
+--------------------------------------------------------
+
+Attempt 2 had left 180 markers after the first iteration. Read against the trunk pass's own
+marker report, they were metal spacing and cut spacing on M4 to M6 between trunk wires and against
+the reserved M6 obstructions and the M5 straps, in the crowded corners of the slice. The pass was
+changed at their causes, and every obstruction stayed present:
+
+- the tree's double spacing taken off the trunk nets, since with it a trunk has two of five M6
+  tracks between the reserved ones;
+- other signal nets held back by disconnecting their instance pins in the same database (their
+  pin shapes stay as shapes) instead of deleting them or making them special, which had crashed
+  the router; no wire copy between databases is needed;
+- the lower layers blocked outside 0.6 um of each trunk pin (0.8 um before);
+- trunk wires made FIXED in place, and the stock detailed route of every net run on that database.
+
+Trials on the closure build's globally routed databases (outside the flow, 3 or 4 threads;
+``scripts/route_rules.py`` on each result):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - trial
+     - result
+   * - slice, trunk pass with the double spacing kept, 0.95 um windows
+     - 193 markers after the first iteration, 117 during the second (stopped)
+   * - slice, trunk pass at default spacing, 0.95 um windows
+     - no marker; 0.537 um off M5-M6 on 5 nets (10.575 um on 26 in the closure build)
+   * - slice, the same with 0.6 um windows
+     - no marker; 0.393 um on 4 nets
+   * - slice, stock detailed route around the fixed trunks of the 0.95 um pass
+     - converged to no marker in 32 minutes at 4 threads; every trunk wire kept (the same
+       per-layer lengths), every signal net routed, reserved tracks clean; 0.537 um on 5 nets.
+       Worst setup at SS +15.4 ps and hold +23.8 ps on its own extraction, against +7.9 ps and
+       +24.5 ps for the closure build's routed slice by the same script
+   * - slice, a repair round: the 5 nets routed again alone, inside their own 0.6 um windows,
+       the other trunks fixed
+     - no marker; 0.000 um on 0 nets
+   * - top, trunk pass at default spacing, 0.6 um windows, M1-M5 blocked
+     - no marker after 1,335 s at 3 threads; 8.983 um off M6-M7 on 27 nets (18.274 um on 40 in
+       the closure build)
+
+The residue is a trunk that passes through another trunk's window: the windows of every trunk
+pin are open at once, so in a cluster of clock gates two pins 2.3 um apart were joined on M4
+through a third net's window. Each remaining net is therefore routed again alone inside its own
+windows. Two findings shaped the flow's scripts: the detailed router reads the design once a
+session, so a second pass in the same session rerouted the same nets into the same places (a
+repair round sourced before the flow's own detailed route would also have left that route with
+the trunk pass's obstructions), and a round on wires that are not yet FIXED put the obstructions
+over the other trunks' lower-layer wiring (9,260 markers at the top).
+
+In the flow, ``flow/scripts/trunk_route.tcl`` runs between global and detailed routing at both
+levels and runs ``trunk_pass.tcl`` once a step, each in its own session: step 0 routes every
+trunk, steps 1 and 2 route the remaining nets again; the last database becomes the detailed
+route's input. The top's hold repair on the routed top keeps the fixed trunk wires.
+
+Release build
+~~~~~~~~~~~~~
+
+In the release 1.1 build (``runs/release_1_1.rst``), at eight threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - step
+     - slice
+     - top
+   * - step 0, every trunk
+     - 423 nets, 35,948 obstructions, 272 s, no marker; 5 nets outside their pin access
+     - 668 nets, 75,255 obstructions, 611 s, no marker; 23 nets outside their pin access
+   * - step 1
+     - 5 nets, 600 obstructions, 240 s, no marker; none left
+     - 23 nets, 6,315 obstructions, 557 s, no marker; 2 left
+   * - step 2
+     - nothing to route
+     - 2 nets, 80 obstructions, 253 s, no marker; none left, and ``scripts/route_rules.py`` on
+       this step's database reads 0.000 um off M6-M7 for ``clk`` and ``pclk``
+   * - detailed route of every other net
+     - no marker after 1,160 s
+     - no marker after 1,187 s (2,732 s at the same thread count in the closure build); the
+       hold repair on the routed top kept the 668 trunk wires and routed the other 27,735 nets
+       again, no marker
+   * - ``scripts/route_rules.py`` on the final database
+     - PASS: 0.000 um off M5-M6 on 0 of 423 trunk nets; reserved M6 tracks clean
+     - PASS: 0.000 um off M6-M7 for ``clk`` and ``pclk``; reserved M7 tracks clean
+
+The SRAM column nets
+~~~~~~~~~~~~~~~~~~~~
+
+The four ``clkmacro_N_column_clk`` nets run from a macro-column buffer along each SRAM column to
+the column's SRAM clock buffers. In attempt 3, ``clkmacro_3_column_clk`` left its M5 guide for
+15.5 um of M3 beside the column; in the closure build its 2.56 um of M3 all lay within pin access,
+and the column nets that left their layers there were ``clkmacro_1_column_clk`` (0.864 um of M4
+at x 31.3 to 32.2 um, y 71.04 um, in three shapes) and ``clkmacro_0_column_clk`` (0.096 um of M4
+at x 15.4 um, y 77.2 um). Each of these stretches lies beside the column, where the router, with
+every net in play, took a lower layer although the net's guide there was on M5; the guide is a
+cost to the router, not a limit. What now keeps them on M5 is the trunk pass: the column nets are
+routed before any signal net, and the layers below M5 are blocked outside 0.6 um of their pins.
+In the release build the four nets carry 67.2 to 70.5 um of M5 and 6.8 to 9.7 um of M6, and
+their lower-layer wiring (M2 to M4, 2.8 to 4.3 um a net) all lies within 1 um of their own pins
+(``scripts/route_rules.py``; per-net layer lengths read from both final databases by an ad hoc
+script, not committed).
+
+The trunk rule passes at both levels in the release build, so its pending row is closed. The
+routed trunk lengths changed little: slice M5 2,131.7 um and M6 964.9 um (2,149.5 and 933.1 in
+the closure build), top M6 4,008.2 um and M7 1,608.1 um (4,037.5 and 1,524.4); the top's M5 trunk wiring fell from 128.0 um to 59.0 um. What the trunk
+route did to the clock arrival and to timing is in ``runs/release_1_1.rst``.
+
+Earlier record
+--------------
+
+Before the fourth attempt, three attempts had missed the rule, and it stayed open with the best figure, 19.6 um on
 9 nets in the slice (attempt 3, not built into the flow), and 29.5 um on 25 nets and 23.1 um
 on 44 nets in the built layouts. Not run: a full route around fixed trunk wires, and any
 attempt at the top. A remaining way is to route ``clkmacro_3_column_clk`` and the other eight
