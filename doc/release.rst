@@ -7,7 +7,8 @@ Release 1.1
 Release 1.1 hands the grid-sample backward engine to chip integration as the hard macro
 ``gsb_top``, with the hardened slice ``gsb_slice`` inside it. It is built from commit 635f2db
 by one ``make -j2 signoff`` in a fresh clone with an empty build folder, in a single invocation
-(194 minutes, the flow at eight threads), and its release bars were run on that build with
+(194 minutes, the flow at eight threads; paused twice to record each level's new figures for
+sign-off's ``record`` check), and its release bars were run on that build with
 ``signoff run --release`` at both levels (``runs/release_1_1.rst``). The contents are as listed for
 release 1.0 below.
 
@@ -26,7 +27,7 @@ Changes since 1.0
   tracks). No instance of the tree step's database is added, removed, moved, resized or swapped
   by it within the build; the comparison from each level's tree step to its final database shows
   this at both levels. The change is not routing-only at the top, measured against the closure
-  build: the slice's new routing changed its timing views (its clock insertion 200.7 to 204.2 ps
+  build: the slice's new routing changed its timing views (its clock latency 200.7 to 204.2 ps
   at SS), which the top's synthesis and timing-driven placement read, so the top was placed and
   its tree built again, and its tree-step database differs from the closure build's in 15,534
   instances (``runs/release_1_1.rst``). The slice's tree step is the closure build's, stamps and
@@ -34,7 +35,8 @@ Changes since 1.0
 - Reset pins: the top's SDCs give ``rst_n`` and ``presetn`` a zero input delay on the clock of
   their synchronizers, so that their one-period bound (10 ns in ``shift``) is timed; before, the
   synchronizers' first flops were unconstrained (integration notes, section Resets). The top's
-  tree-step database is the same as the closure build's under the new constraints.
+  tree-step database in a clean build with this change alone (9fc1b65) was the same as the closure
+  build's.
 - ``scripts/compare_placement.py`` and ``make compare-placement``: placement and supply wiring
   from each level's tree step to its final database, with fillers, the global route's repair and
   the top's hold repair reported apart. ``make -j2 signoff`` runs it.
