@@ -172,7 +172,8 @@ module gsb_drain
 
   assign drain_valid = out_valid;
   assign drain_data = out_data;
-  assign drain_last = out_last;
+  // the slots' last-beat flags have no reset, so the flag is shown only with its beat
+  assign drain_last = out_last & out_valid;
 
   assign busy = active | (in_use != 3'd0);
 

@@ -39,6 +39,9 @@ module gsb_tb;
   // synchronizer takes the reset at edge 2, or at edge 3 when it resolves late
   localparam int ASSERT_EDGES = 3;
 
+  // the last outputs are low one edge after the ready and valid outputs
+  localparam int LAST_EDGES = ASSERT_EDGES + 1;
+
   // core cycles after a reset of one domain alone in which nothing may start without a START
   localparam int IDLE_CYCLES = 300;
 
@@ -349,6 +352,8 @@ module gsb_tb;
         fail($sformatf("a ready output is not low %0d edges after rst_n fell", rst_low_edges));
       if (rst_low_edges > ASSERT_EDGES && (drain_valid !== 1'b0 || offs_valid !== 1'b0))
         fail($sformatf("drain_valid or offs_valid is not low %0d edges after rst_n fell", rst_low_edges));
+      if (rst_low_edges > LAST_EDGES && (drain_last !== 1'b0 || offs_last !== 1'b0))
+        fail($sformatf("drain_last or offs_last is not low %0d edges after rst_n fell", rst_low_edges));
     end else begin
       rst_low_edges = 0;
       if (release_edges < NO_LIMIT)
@@ -379,6 +384,10 @@ module gsb_tb;
         fail("drain_last is unknown on a valid beat");
       if (offs_valid === 1'b1 && $isunknown(offs_last))
         fail("offs_last is unknown on a valid word");
+      if (drain_valid === 1'b0 && drain_last !== 1'b0)
+        fail("drain_last is not low while drain_valid is low");
+      if (offs_valid === 1'b0 && offs_last !== 1'b0)
+        fail("offs_last is not low while offs_valid is low");
     end
 
     // outputs hold until taken
@@ -1082,6 +1091,22 @@ module gsb_tb;
     finish_run();
   endtask
 
+  // A core reset of an idle core after jobs 0 and 1 of tiny, three passes: the last beat of pass 2
+  // stays in the drain queue's slot 0, where the reset returns the queue's read pointer.
+  task automatic run_reset_idle();
+    launch_enable = 1'b1;
+    wait (launch_next >= 2);
+    pause_launcher();
+    if (starts_allowed != 2)
+      stop("bench: the START of job 2 was not held back");
+    wait (jobs_complete >= 2);
+    repeat (100)
+      @(posedge clk);
+    #(SYNC_NS + 1.0);
+    core_reset_in_traffic(RESET_NS, 1'b0);
+    finish_run();
+  endtask
+
   task automatic run_reset_apb();
     logic [31:0] rdata;
     logic err;
@@ -1638,6 +1663,7 @@ module gsb_tb;
         stall_burst = 5;
       end
       "reset_crossing": default_case = "tiny";
+      "reset_idle": default_case = "tiny";
       default: stop($sformatf("unknown test %s", test_name));
     endcase
     if (case_name == "")
@@ -1701,6 +1727,7 @@ module gsb_tb;
       "hold_outputs": run_hold();
       "apb_config_start": run_apb();
       "reset_core": run_reset_core();
+      "reset_idle": run_reset_idle();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
       "reset_crossing": run_reset_crossing();
