@@ -22,10 +22,11 @@ may fall in any cycle, so a source must not assume that it stays high. Every
 input is registered at its pin, and every output comes from a register, gated
 for the ready and valid outputs by the synchronized reset. ``drain_data`` and
 ``drain_last`` pass a multiplexer between the drain queue's slots, whose select
-is also a register, so no output depends on an input in the same cycle. The ready
-and valid outputs are known from the second ``clk`` edge with ``rst_n`` low, and
-the last outputs from the third, while ``drain_data`` and ``offs_data`` mean
-nothing while their valid is low.
+is also a register, and ``drain_last`` an AND with the queue's valid register, so
+no output depends on an input in the same cycle. The ready and valid outputs are
+known from the second ``clk`` edge with ``rst_n`` low, and the last outputs from
+the third. ``drain_last`` and ``offs_last`` are low while their valid is low, and
+``drain_data`` and ``offs_data`` mean nothing then.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +224,9 @@ Port budgets
 
 A budget applies to an interface's signals in both directions, as input or
 output delay from the mean clock arrival at the registers. The budgets are the
-same in the ``func`` and ``shift`` modes except on the scan ports. Because the
-chains of both domains share the scan pins, these are timed against both
-clocks. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+same in the ``func`` and ``shift`` modes except on the scan ports. Chain 15
+holds the APB domain's flops, so ``scan_in[15]`` and ``scan_out[15]`` are timed
+against ``pclk`` and the other scan pins against ``clk``. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF.
 
 .. list-table::
@@ -362,7 +363,7 @@ error. A read returns the register's value at the end of its setup phase, and
 ``apb_prdata`` is 0 during writes. A write takes effect at the edge that ends its
 access phase. A START is judged at the end of its setup phase on ``HELD`` and
 ``CORE_RESET``, and the refusal is signalled with ``apb_pslverr`` in the access
-phase.
+phase. No other transfer gets PSLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +610,9 @@ with its own timing.
        starts, so ``grid_ready`` falls once 64 are waiting, and the ograd stream
        must not wait for more grid beats to be accepted.
    * - ograd ahead of grid
-     - Up to five output-gradient beats (the FIFO of four and the pin register)
-       are accepted ahead of their record.
+     - Output-gradient beats are taken whenever the FIFO of four or the pin
+       register has room, whether or not their record or job exists yet, so up
+       to five are accepted ahead of their record.
    * - grid and jobs
      - ``grid_ready`` stays low until a job has been taken, and falls after the
        last grid beat of a job until the next job is taken. Grid beats of the
@@ -722,6 +724,9 @@ clock at which it is low. ``rst_n`` is then low at 35 ``clk`` edges and
 ``presetn`` at four ``pclk`` edges, and either pin spans at least 34 ``clk``
 edges and four ``pclk`` edges. Both clocks must run from the fall of either pin
 until 200 ns after it rises (136 ``clk`` cycles and four ``pclk`` cycles).
+Outside these windows either clock may stop, and the other domain goes on. In
+the functional mode ``clk`` runs at 850 MHz and ``pclk`` at 100 MHz, the only
+frequencies for which the crossings and the figures in edges are specified.
 After power-up the resets may be asserted and released in any order and may
 overlap in any way. Both edges of each pin pass through a
 two-flop synchronizer of the pin's own clock, so every output below changes only
