@@ -270,7 +270,7 @@ signoff: $(addprefix signoff-,$(LEVELS)) views
 # Every step runs, even after another has failed, and leaves build/ci/STEP.pass or STEP.fail beside its log.
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS := macros,grid
-CI_STEPS := ci-place-gsb_slice ci-synth-gsb_top ci-function-gsb_slice ci-function-gsb_top \
+CI_STEPS := ci-bench ci-place-gsb_slice ci-synth-gsb_top ci-function-gsb_slice ci-function-gsb_top \
   ci-early-gsb_slice ci-early-gsb_top ci-layout-gsb_slice ci-floorplan-gsb_slice
 CI_JOBS ?= 3
 CI_THREADS ?= 4
@@ -290,6 +290,10 @@ ci_step = @mkdir -p $(BUILD)/ci && start=$$(date +%s) && echo "$@: started" && \
 ci-function-gsb_slice ci-function-gsb_top ci-early-gsb_slice ci-early-gsb_top ci-layout-gsb_slice: $(SRAM_SIGNOFF_LIBS)
 ci-function-gsb_slice ci-function-gsb_top: ci-function-%:
 	$(call ci_step,$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS))
+
+# every run of tb/runs.txt, since sign-off's bench takes at most twelve
+ci-bench:
+	$(call ci_step,THREADS=$(THREADS) tb/run.sh)
 
 ci-place-gsb_slice:
 	$(call ci_step,$(MAKE) --no-print-directory place-gsb_slice)

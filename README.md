@@ -130,8 +130,8 @@ machine lacks.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement, the early sign-off run at both levels, and the floorplan and scan check |
-| `make bench` | the fourteen testbench runs (`tb/run.sh`); sign-off's bench runs the first twelve |
+| `make ci` | the test command: every testbench run (`tb/run.sh`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement, the early sign-off run at both levels, and the floorplan and scan check |
+| `make bench` | the fifteen testbench runs (`tb/run.sh`); sign-off's bench takes at most twelve runs and runs all but `test=reset_idle` and the two with `+sync_late` |
 | `make model` | the bank-pipeline Murphi model and its faulty variants (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | both levels through detailed placement |
