@@ -12,7 +12,8 @@ usage: openroad -python -exit scripts/compare_placement.py BEFORE.odb AFTER.odb
 A named step is a scripted step of the flow that changes cells, given with the database that it
 writes. An instance that differs between the two databases and is in the after database exactly
 as the step left it (master, location, orientation) is the step's change and is reported apart,
-under the step's name; a step's change that a later step altered again is a miss.
+under the step's name; so is an instance that the step's database and the after database both
+lack. A step's change that a later step altered again is a miss.
 
 A cell of the hold repair is one that the repair's report (5_4_eco_cells.rpt: name and master of
 every cell that the repair added or resized) lists with the master that the after database gives
@@ -122,6 +123,15 @@ after = instances(after_block)
 by_step = collections.defaultdict(collections.Counter)
 
 
+def step_removal(name):
+    """The first named step whose database no longer holds the instance."""
+    for step, _, found in steps:
+        if name not in found:
+            by_step[step]["removed"] += 1
+            return True
+    return False
+
+
 def step_change(name, item):
     """The first named step that left the instance as the after database has it."""
     for step, _, found in steps:
@@ -150,7 +160,10 @@ def by_repair(name, item):
 
 for name, item in before.items():
     if name not in after:
-        differences["filler removed" if item[5] else "removed"].append(f"{name} ({item[0]})")
+        if item[5]:
+            differences["filler removed"].append(f"{name} ({item[0]})")
+        elif not step_removal(name):
+            differences["removed"].append(f"{name} ({item[0]})")
         continue
     other = after[name]
     if item[:4] != other[:4] and step_change(name, other):
@@ -193,8 +206,8 @@ print(f"instances: {len(before)} before, {len(after)} after")
 print(f"filler cells (apart): {fillers_before} before, {fillers_after} after")
 for step, path, _ in steps:
     counts = by_step[step]
-    print(f"named step {step} (apart): {counts['added']} cells added, {counts['resized']} resized, "
-          f"{counts['moved']} moved, {counts['turned']} turned in place")
+    print(f"named step {step} (apart): {counts['added']} cells added, {counts['removed']} removed, "
+          f"{counts['resized']} resized, {counts['moved']} moved, {counts['turned']} turned in place")
 print(f"hold repair on the routed top (apart): {len(hold_cells)} cells added, {len(hold_resized)} resized")
 print(f"supply shapes: {sum(supply_before.values())} before, {sum(supply_after.values())} after")
 misses = 0
