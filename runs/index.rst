@@ -221,3 +221,21 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - not read
+   * - slice, build with the drain_last repair (drain_last_build.rst)
+     - 6
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +29.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,353
+   * - top, build with the drain_last repair (drain_last_build.rst)
+     - 6
+     - GDS, full sign-off (SIGNOFF OPEN, ir on its tool row)
+     - +33.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,847
