@@ -132,7 +132,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 export TRUNK_PIN_WINDOW = 0.6
 export TRUNK_PIN_ACCESS = 1.0
 export TRUNK_ROUTE_ITERATIONS = 20
-export TRUNK_REPAIR_ROUNDS = 2
+export TRUNK_REPAIR_ROUNDS = 3
 
 # hold repair on the routed top
 # The slices' input pins take their hold requirement from the slices' views, and the tree
