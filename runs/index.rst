@@ -230,12 +230,21 @@ beside this page give the diagnosis and the figures before and after.
      - 0
      - 0
      - 5,353
-   * - top, build with the drain_last repair (drain_last_build.rst)
+   * - top, build with the drain_last repair, first run (drain_last_build.rst)
      - 6
-     - GDS, full sign-off (SIGNOFF OPEN, ir on its tool row)
+     - GDS, full sign-off (SIGNOFF OPEN, ir on its tool row; trunk rule missed by 0.067 um)
      - +33.9
      - 0
      - +5.8
+     - 0
+     - 0
+     - 3,847
+   * - top, same build, route stage again with three trunk repair rounds (drain_last_build.rst)
+     - 6
+     - GDS, full sign-off (SIGNOFF OPEN, ir on its tool row)
+     - +39.4
+     - 0
+     - +4.6
      - 0
      - 0
      - 3,847

@@ -3,10 +3,10 @@
 Power by group
 ==============
 
-Power by group of the sign-off run of the build of 75bee91 (runs/drain_last_build.rst), on the
-workload's activity, from sign-off's instance power tables
+Power by group of the sign-off run of 4c06316 (the build of 75bee91 with the top's route stage run
+again; runs/drain_last_build.rst), on the workload's activity, from sign-off's instance power tables
 ``build/signoff/gsb_slice/power/instances.tsv`` (sha256 ``d99722bf0254``, 91,785 instances) and
-``build/signoff/gsb_top/power/instances.tsv`` (sha256 ``3a8417176376``, 145,175 instances). The
+``build/signoff/gsb_top/power/instances.tsv`` (sha256 ``e9f6e18eccb5``, 145,175 instances). The
 power that signs off stays sign-off's ``power_mw`` of each level, which these groups only divide.
 
 Clock-tree cells are found by the names that the tree step and the tree builder give them, at any
@@ -52,9 +52,9 @@ The top without the logic inside its 4 slices, which have no power in its table.
 =====================================  =========  =============  ==============  ============  ==========  =========
 group                                  instances  internal (mW)  switching (mW)  leakage (mW)  total (mW)  share
 =====================================  =========  =============  ==============  ============  ==========  =========
-combinational logic                    17,168     0.920          1.221           0.042         2.183       35.0%
+combinational logic                    17,168     0.917          1.221           0.042         2.180       35.0%
 ``clkregiondelay_*`` region balancing  11         0.019          0.005           0.000         0.025       0.4%
-``clkbuf_*`` tree builder              57         0.097          0.122           0.001         0.221       3.5%
+``clkbuf_*`` tree builder              57         0.097          0.122           0.001         0.220       3.5%
 ``clkleaf_*`` gated branch leaves      228        0.159          0.282           0.007         0.448       7.2%
 ``clkload*`` dummy loads               26         0.013          0.000           0.000         0.013       0.2%
 ``clkdelay_*`` branch balancing        440        0.137          0.056           0.001         0.194       3.1%
@@ -64,14 +64,14 @@ combinational logic                    17,168     0.920          1.221          
 ``clkblock_*`` slice clock pins        4          0.024          0.005           0.000         0.029       0.5%
 ``clkmacro_*`` SRAM branches           14         0.066          0.096           0.000         0.163       2.6%
 ``clkfree_*`` free-running registers   4          0.007          0.004           0.000         0.011       0.2%
-clock buffers (``clk*``)               844        0.964          0.983           0.012         1.959       31.4%
-registers                              4,491      1.629          0.235           0.013         1.877       30.1%
+clock buffers (``clk*``)               844        0.963          0.982           0.012         1.958       31.4%
+registers                              4,491      1.630          0.234           0.013         1.877       30.1%
 clock gates                            178        0.110          0.009           0.001         0.120       1.9%
-hold cells                             2,065      0.055          0.036           0.001         0.092       1.5%
+hold cells                             2,068      0.055          0.037           0.001         0.092       1.5%
 SRAMs (their output nets)              4          0.000          0.007           0.000         0.007       0.1%
-physical-only cells                    120,421    0.000          0.000           0.000         0.000       0.0%
+physical-only cells                    120,418    0.000          0.000           0.000         0.000       0.0%
 hardened slices                        4          0.000          0.000           0.000         0.000       own table
-total of the table                     145,175    3.678          2.491           0.068         6.238       100.0%
+total of the table                     145,175    3.676          2.490           0.068         6.234       100.0%
 =====================================  =========  =============  ==============  ============  ==========  =========
 
 Block
@@ -82,9 +82,9 @@ The top's own logic and 4 slices, each counted with the slice's table.
 =====================================  =========  =============  ==============  ============  ==========  ======
 group                                  instances  internal (mW)  switching (mW)  leakage (mW)  total (mW)  share
 =====================================  =========  =============  ==============  ============  ==========  ======
-combinational logic                    161,488    17.018         19.971          0.444         37.433      55.8%
+combinational logic                    161,488    17.015         19.971          0.444         37.430      55.8%
 ``clkregiondelay_*`` region balancing  11         0.019          0.005           0.000         0.025       0.0%
-``clkbuf_*`` tree builder              137        0.298          0.406           0.002         0.706       1.1%
+``clkbuf_*`` tree builder              137        0.298          0.405           0.002         0.705       1.1%
 ``clkleaf_*`` gated branch leaves      876        1.418          2.543           0.021         3.982       5.9%
 ``clkload*`` dummy loads               58         0.032          0.000           0.000         0.032       0.0%
 ``clkdelay_*`` branch balancing        1,328      0.868          0.384           0.003         1.254       1.9%
@@ -97,10 +97,10 @@ combinational logic                    161,488    17.018         19.971         
 clock buffers (``clk*``)               2,776      4.833          5.918           0.039         10.790      16.1%
 registers                              19,671     15.009         2.447           0.054         17.510      26.1%
 clock gates                            650        0.572          0.095           0.002         0.669       1.0%
-hold cells                             6,177      0.199          0.174           0.002         0.375       0.6%
-SRAMs (their output nets)              52         0.000          0.322           0.000         0.322       0.5%
-physical-only cells                    321,497    0.000          0.000           0.000         0.000       0.0%
-total of the table                     512,311    37.631         28.928          0.541         67.100      100.0%
+hold cells                             6,180      0.200          0.174           0.002         0.375       0.6%
+SRAMs (their output nets)              52         0.000          0.323           0.000         0.323       0.5%
+physical-only cells                    321,494    0.000          0.000           0.000         0.000       0.0%
+total of the table                     512,311    37.629         28.927          0.541         67.097      100.0%
 =====================================  =========  =============  ==============  ============  ==========  ======
 
 Sign-off power
@@ -114,14 +114,14 @@ and sequential figures of each level are given beside the groups that match them
 ===============================================  ======  ===============  =======
 figure                                           slice   top's own logic  block
 ===============================================  ======  ===============  =======
-sign-off ``power_mw`` (mW)                       36.816  160.700          160.700
-total of the table (mW)                          15.216  6.238            67.100
+sign-off ``power_mw`` (mW)                       36.816  160.697          160.697
+total of the table (mW)                          15.216  6.234            67.097
 slices at the slice's ``power_mw`` (mW)                  147.263
 left out of the tables (mW)                      21.600  7.200            93.600
 SRAM instances                                   12      4                52
 left out for each SRAM (mW)                      1.800   1.800            1.800
-sign-off ``clock_power_mw`` (mW)                 2.345   2.080
-clock buffers and clock gates of the table (mW)  2.345   2.079
+sign-off ``clock_power_mw`` (mW)                 2.345   2.079
+clock buffers and clock gates of the table (mW)  2.345   2.078
 sign-off ``sequential_power_mw`` (mW)            3.908   1.877
 registers of the table (mW)                      3.908   1.877
 ===============================================  ======  ===============  =======

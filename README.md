@@ -13,16 +13,14 @@ hand-off notes `doc/integration.rst`.
 ![gsb_top, routed, with the routed slice inside each slice](doc/images/gsb_top.png)
 
 The slice passes sign-off (SIGNOFF PASS). The top passes every sign-off check but the static drop, which sign-off reads at the middle of the slices' pin straps (a tool row, for which the project's own drop check stands in and passes; see Status). The clock trunks are
-routed first, on their layers, and fixed before the other nets; in the current build 0.067 um of
-one short trunk net at the top runs off its layers beyond 1 um of a pin (see Status), and none in the slice.
-The cell estimates stay open.
+routed first, on their layers, and fixed before the other nets; none runs off its layers beyond
+1 um of a pin at either level. The cell estimates stay open.
 
 The RTL was frozen at commit 9ae44c0. After it, the reset synchronizers, the
 START and done accounting across the clock domains and one crossing bound were
 changed for a review of the reset plan (cases C and D, findings F1 to F6 and G1
 to G4 in `doc/design_review.rst`); the slice's RTL is unchanged. After release
-1.1, `drain_last` was qualified by the drain queue's valid register in
-`gsb_drain`, in the top's band (a6102ea; see below).
+1.1, `drain_last` changed in `gsb_drain`, in the top's band (see Since release 1.1).
 
 ## Release 1.1
 
@@ -43,14 +41,11 @@ length and power that the file held (`runs/release_1_1.rst`).
 
 ## Since release 1.1
 
-Release 1.1 has a reset defect: `drain_last` showed the last-beat flag of the
-drain queue's slot 0, which has no reset, so after passes 2, 7, 12 and so on
-since a reset, a core reset of an idle core left `drain_last` at 1 from the
-third edge of the reset until the next pass's first drain beat. Since a6102ea
-`drain_last` is ANDed with the queue's valid register and is low while
-`drain_valid` is low (the interface specification, Streams); the bench checks
-both last outputs in and after every reset, and `test=reset_idle` fails on the
-old RTL. No other control output comes from a register without a reset.
+Release 1.1 carries a reset defect: its `drain_last` can be 1 while
+`drain_valid` is low, through a core reset and the sweep after it, until the
+next drain beat (`runs/drain_last_build.rst`). Since a6102ea `drain_last` is
+low while `drain_valid` is low (the interface specification, Streams), and the
+bench checks both last outputs in and after every reset (`tb/README.rst`).
 
 The current commit also carries the clock-power work toward release 1.2: each
 gated branch is driven through one level of leaf buffers sized to its load
@@ -59,23 +54,24 @@ tree with hold margins set by endpoint class, every stage of the top lists the
 slice's views in its stamp, and `scripts/power_groups.py` divides sign-off's
 power by group. Release 1.2 is not declared.
 
-Both levels were built from an empty build folder with the stage inputs of the
-current commit (`runs/drain_last_build.rst`), and the figures below are that
-build's.
+Both levels were built from an empty build folder with the stage inputs of
+75bee91; the top's route stage and the stages after it were then run again with
+a third trunk repair round (afbbaf4), the only stage input changed since. The
+figures below are that build's (`runs/drain_last_build.rst`).
 
 ## Targets and results
 
-Figures are from the build of commit 75bee91 (`runs/drain_last_build.rst`):
-its `make -j2 signoff` run (both levels' sign-off, the project scripts and the
-view check), unless a row names another run. Release 1.1's figures are in
+Figures are from the `make -j2 signoff` run at commit 4c06316 (both levels'
+sign-off, the project scripts and the view check) on the build described above
+(`runs/drain_last_build.rst`), unless a row names another run. Release 1.1's figures are in
 `doc/release.rst` and `runs/release_1_1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +29.4 ps, top +33.9 ps (sign-off); flat +29.4 ps | sign-off, `scripts/flat_timing.sh` |
-| hold at FF | slack >= 0 | slice +7.1 ps (sign-off, an estimate at SRAM inputs, whose view is typical only); top +5.8 ps (on the slices' timing views, after the hold repair on the routed top); flat +5.8 ps | as above |
-| insertion delay through both levels | <= 595 ps | 553.1 ps at SS, 429.4 ps at TT, 364.3 ps at FF, over 19,601 register and SRAM clock pins (537.8, 431.0 and 375.0 ps in release 1.1) | `scripts/flat_timing.sh` |
-| clock skew through both levels | <= 100 ps | 82.3 ps at SS, 70.3 ps at TT, 68.8 ps at FF (64.9, 70.8 and 78.6 ps in release 1.1) | as above |
+| core clock at SS, setup | 1.176 ns, slack >= 0 | slice +29.4 ps, top +39.4 ps (sign-off); flat +29.4 ps | sign-off, `scripts/flat_timing.sh` |
+| hold at FF | slack >= 0 | slice +7.1 ps (sign-off, an estimate at SRAM inputs, whose view is typical only); top +4.6 ps (on the slices' timing views, after the hold repair on the routed top); flat +4.6 ps | as above |
+| insertion delay through both levels | <= 595 ps | 550.5 ps at SS, 427.0 ps at TT, 363.9 ps at FF, over 19,601 register and SRAM clock pins (537.8, 431.0 and 375.0 ps in release 1.1) | `scripts/flat_timing.sh` |
+| clock skew through both levels | <= 100 ps | 79.7 ps at SS, 67.9 ps at TT, 68.4 ps at FF (64.9, 70.8 and 78.6 ps in release 1.1) | as above |
 | slew | <= 320 ps | clean at both levels | sign-off electrical |
 | sustained rate | 4 channel updates a cycle | 4.000 (`FIGURE channel_updates_per_cycle`, test=workload) | sign-off bench |
 | update latency to bank or entry | <= 8 cycles | entry at the end of cycle 6, bank write in cycle 7 | `scripts/latency_check.sh` |
@@ -87,9 +83,9 @@ view check), unless a row names another run. Release 1.1's figures are in
 | scan chains | <= 350 flops, one domain each | slice 16 chains; block 80 chains, all flushed, none exempt | `scripts/scan_shift_sim.py` |
 | static drop, each SRAM at 1.8 mW | <= 2.5% a rail over both levels (slice 1.0%, top 1.5%) | slice 0.63% (VDD), 0.57% (VSS); top 0.70% and 0.85%, both levels 1.33% and 1.42% (estimates, own check); sign-off reads the top at 3.66% and 3.45% at the middle of the slices' pin straps (tool) | sign-off ir, `scripts/top_ir.py` |
 | power on the workload | | slice 36.8 mW, top with its slices 160.7 mW (estimates, SRAMs at 1.8 mW); release 1.1 39.6 and 173.4 mW; by group in `runs/power_groups_drain_last_build.rst` | sign-off power |
-| trunk layers | M5-M6 slice, M6-M7 top | slice 0.000 um off its layers beyond 1 um of a pin; top 0.067 um of M5 on one 2.9 um net (miss, see Status; 0.000 um in release 1.1) | `scripts/route_rules.py` |
+| trunk layers | M5-M6 slice, M6-M7 top | slice 0.000 um off its layers beyond 1 um of a pin; top 0.000 um off M6-M7 for both clocks | `scripts/route_rules.py` |
 | reserved tracks | no shape of the level on them | clean at both levels (449 M6 tracks, 1,629 M7 tracks) | `scripts/route_rules.py` |
-| placement kept by routing | no instance of the tree step added, removed, moved, resized or swapped | PLACEMENT KEPT at both levels from the tree step to the final database, with the global route's repair (slice 37 cells added and 1 resized, top 496 added, 4 removed and 29 resized) and the top's hold repair (29 cells) reported apart; the top read PLACEMENT CHANGED in the run, on the four removals that the script did not yet attribute to the repair (fixed after it, run again on the same build) | `scripts/compare_placement.py` |
+| placement kept by routing | no instance of the tree step added, removed, moved, resized or swapped | PLACEMENT KEPT at both levels from the tree step to the final database, with the global route's repair (slice 37 cells added and 1 resized, top 496 added, 4 removed and 29 resized) and the top's hold repair (32 cells) reported apart | `scripts/compare_placement.py` |
 | DRC, LVS | clean | 0 markers beyond the kit's stock ones, LVS clean, router and sign-off routing 0 violations, at both levels | sign-off |
 | hand-off views | built and read back | both levels, 51 checks passed, none failed | `scripts/check_views.sh` |
 | sign-off | SIGNOFF PASS at every level | slice PASS (29 checks, the lock among them); top SIGNOFF OPEN, 30 checks passed, only `ir` open on its tool row (own check passes) | sign-off |
@@ -101,7 +97,7 @@ the pipeline allows; depth 8 gave 42,073 cells. Hold repair uses the kit's hold
 cells and, in the slice, a margin backed by the measured gap to sign-off, and the
 slice's chains are stitched again after the clock tree (`runs/hold_buffers.rst`).
 The routed top is repaired for hold once more on its own extraction
-(`runs/gsb_top_eco.rst`). Hold cells in this build: slice 1,028 (995 from the tree step, 33 from the global route's repair; 1,068 in release 1.1), top 2,065 (1,680, 356 and 29 from the hold repair on the routed top; 4,358 in release 1.1).
+(`runs/gsb_top_eco.rst`). Hold cells in this build: slice 1,028 (995 from the tree step, 33 from the global route's repair; 1,068 in release 1.1), top 2,068 (1,680, 356 and 32 from the hold repair on the routed top; 4,358 in release 1.1).
 
 ## Status
 
@@ -109,31 +105,22 @@ Open, in `signoff/pending` with its figure and cause:
 
 - Top static drop: sign-off puts each slice's whole current on one node in the
   middle of each of its M5 pin straps and reads 3.66% (VDD) and 3.45% (VSS)
-  there (1.6d, build of 75bee91). The row's reason starts with 'tool:', and
+  there (1.6d, sign-off runs of 75bee91 and 4c06316). The row's reason starts with 'tool:', and
   `scripts/top_ir.py` stands in: with each slice's current spread over the
   1,104 (VDD) and 1,128 (VSS) via stacks that land on its pins, on sign-off's
   grid, resistances, sources and powers, the top reads at most 0.85% and both
   levels 1.42% (estimates). While the row is open, sign-off cannot give the top
   SIGNOFF PASS.
-- Trunk layers at the top: 0.067 um of M5 on `u_drain/queue_slot[1].slot_clk_clone11`,
-  a 2.9 um net from a clock gate's clone to its balancing buffer, lies beyond
-  the 1 um of pin access, so `scripts/route_rules.py` fails at the top. The
-  trunk pass's last round (`TRUNK_REPAIR_ROUNDS` = 2) left it; a fourth round
-  on the same database routed it inside its windows (`runs/drain_last_build.rst`),
-  but the top's route stage has not been run again with it.
 - The trunks are routed without the tree's double-spacing rule (`doc/plan.rst`);
   putting it back is open work.
 - The cell estimates, which the locked cell limits (twice the estimates) do not show.
 
-The flat skew at SS is 82.3 ps, within its limit; its latest sink is
+The flat skew at SS is 79.7 ps, within its limit; its latest sink is
 `u_offset/drain_mem` at the top, behind a second clock gate that synthesis made
 (`runs/leaf_tree_build.rst`).
 
 `make -j2 signoff` exits 0 when every project script passes and each level's
-sign-off exits 0 (SIGNOFF OPEN does). In the build of 75bee91 it exited 2, on
-the trunk rule at the top and on `scripts/compare_placement.py` at the top,
-whose attribution of the global route's removed buffers was fixed after that
-run (the script read PLACEMENT KEPT on the same build afterwards).
+sign-off exits 0 (SIGNOFF OPEN does). At 4c06316 it exited 0.
 
 ## Tools
 
