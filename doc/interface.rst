@@ -25,8 +25,9 @@ for the ready and valid outputs by the synchronized reset. ``drain_data`` and
 is also a register, and ``drain_last`` an AND with the queue's valid register, so
 no output depends on an input in the same cycle. The ready and valid outputs are
 known from the second ``clk`` edge with ``rst_n`` low, and the last outputs from
-the third. ``drain_last`` and ``offs_last`` are low while their valid is low, and
-``drain_data`` and ``offs_data`` mean nothing then.
+the third. ``drain_data`` and ``offs_data`` mean nothing while their valid is
+low, and ``drain_last`` and ``offs_last`` are low then, except at edge 2 after
+``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -627,7 +627,8 @@ returning beat is written into the next slot, and ``drain_data`` and
 ``drain_last`` are taken from the oldest slot through a multiplexer, so
 ``drain_ready`` reaches only the queue's pointers and never the slots' 1,280
 registers along the band. The slots have no reset, so ``drain_last`` is ANDed
-with the queue's valid register and is low while ``drain_valid`` is low. A beat returns
+with the queue's valid register and is low while the queue's valid register is
+low. A beat returns
 ``DRAIN_LAT`` + 1 = 4 cycles after its read is issued and can leave one cycle
 later, so five slots keep the drain at one beat a cycle while ``drain_ready`` is
 high, and a stall never loses a word that was read and cleared.

@@ -44,8 +44,9 @@ length and power that the file held (`runs/release_1_1.rst`).
 Release 1.1 carries a reset defect: its `drain_last` can be 1 while
 `drain_valid` is low, through a core reset and the sweep after it, until the
 next drain beat (`runs/drain_last_build.rst`). Since a6102ea `drain_last` is
-low while `drain_valid` is low (the interface specification, Streams), and the
-bench checks both last outputs in and after every reset (`tb/README.rst`).
+ANDed with the drain queue's valid register (the interface specification,
+Streams), and the bench checks both last outputs in and after every reset
+(`tb/README.rst`).
 
 The current commit also carries the clock-power work toward release 1.2: each
 gated branch is driven through one level of leaf buffers sized to its load
